@@ -44,15 +44,25 @@ early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_place.odb
 
 # SIGN-OFF
+# Own checks of the targets that signoff does not measure. Each is seen to fail on a bad input under "make negative".
+# The clock report reads the corner libraries from the flow's vars.sh and the parasitics that the final step extracted.
+FINAL_SPEF = $(FLOW_RESULTS)/6_final.spef
+
 own-checks: final
 	python3 scripts/scan_shift_sim.py --netlist $(FLOW_RESULTS)/6_final.v --chains $(FLOW_RESULTS)/scan_chains.json --work build/checks/scan_shift
 	python3 scripts/x_after_reset_sim.py --work build/checks/x_after_reset
-	ODB_FILE=$(FLOW_RESULTS)/6_final.odb SDC_FILE=$(FLOW_RESULTS)/6_final.sdc openroad -exit -no_init -threads 4 scripts/clock_report.tcl
+	test -f $(FLOW_VARS) && test -f $(FINAL_SPEF)
+	. $(FLOW_VARS) && ODB_FILE=$(FLOW_RESULTS)/6_final.odb SDC_FILE=$(FLOW_RESULTS)/6_final.sdc \
+	  SLOW_SPEF_FILE=$(FINAL_SPEF) FAST_SPEF_FILE=$(FINAL_SPEF) CLOCK_REPORT_CLOCKS="clk apb_pclk" \
+	  openroad -exit -no_init -threads 4 scripts/clock_report.tcl
 	ODB_FILE=$(FLOW_RESULTS)/6_final.odb openroad -exit -no_init -threads 4 scripts/vt_share.tcl
 	python3 scripts/check_floorplan.py --odb $(FLOW_RESULTS)/6_final.odb --synth-netlist $(FLOW_RESULTS)/1_2_yosys.v --config flow/config.mk
 
-signoff: final own-checks negative
-	signoff run $(SIGNOFF_CONFIG)
+# The whole sign-off: signoff on the final database with its figures recorded, then the own checks and their failing
+# cases. The own checks run whatever signoff's verdict, and the target fails if either fails.
+signoff: final
+	signoff run $(SIGNOFF_CONFIG) --record -j 8; status=$$?; \
+	  $(MAKE) --no-print-directory own-checks negative test_check_floorplan || status=1; exit $$status
 
 clean:
 	rm -rf build/*

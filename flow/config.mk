@@ -63,6 +63,7 @@ export SETUP_SLACK_MARGIN     = 0
 export MIN_ROUTING_LAYER     = M2
 export MAX_ROUTING_LAYER     = M7
 export MIN_CLK_ROUTING_LAYER = M5
+export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/grt_pre.tcl
 
 # FINISHING
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_pre.tcl

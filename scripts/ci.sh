@@ -30,8 +30,8 @@ step model-tests python3 -m pytest -q model/test_ahc_ref.py
 step cases python3 model/gen_cases.py --check
 
 # FUNCTION AND FLOW SIDE BY SIDE
-# The bench and its mutants take six cores and placement eight, so the two run together.
-signoff run $config --only lock,design,bench,mutants -j 6 --out build/signoff_ci_function > build/ci/function.log 2>&1 &
+# The bench, its coverage and its mutants take six cores and placement eight, so the two run together.
+signoff run $config --only lock,design,bench,coverage,mutants -j 6 --out build/signoff_ci_function > build/ci/function.log 2>&1 &
 function_job=$!
 step place make place FLOW_CORES=8
 wait $function_job
