@@ -48,7 +48,7 @@ early: place
 # The clock report reads the corner libraries from the flow's vars.sh and the parasitics that the final step extracted.
 FINAL_SPEF = $(FLOW_RESULTS)/6_final.spef
 
-own-checks: final
+own-checks: final flow_vars
 	python3 scripts/scan_shift_sim.py --netlist $(FLOW_RESULTS)/6_final.v --chains $(FLOW_RESULTS)/scan_chains.json --work build/checks/scan_shift
 	python3 scripts/x_after_reset_sim.py --work build/checks/x_after_reset
 	test -f $(FLOW_VARS) && test -f $(FINAL_SPEF)

@@ -546,6 +546,11 @@ Sizing
 
 We chose the value from trial syntheses in the flow at 32, 40, 42, 43, 44 and 48 entries, recorded in the run record *R01: trial synthesis and the number of fetch entries*. An entry costs 40 to 320 cells there, depending on how synthesis shares the CAM's compare and encode logic. At 32 entries the netlist had 45,015 logic cells, and 43 entries give 48,155, the nearest to 48,000. The block is built at ``OUTSTANDING_FETCHES`` = 43, which gives the 28.7 M misses per second under Latency and throughput, and the ``+test=miss`` run reports the miss throughput that it reaches.
 
+RTL freeze
+----------
+
+The RTL, the testbench and ``design.json`` are frozen at commit ``24b9b51``, the last change to any of them. From there on an RTL change needs a reason from a report, a review finding or a failing test, and the run record that makes it names the reason.
+
 Clocks and constraints
 ----------------------
 
@@ -829,7 +834,7 @@ The base layout prepares for it:
 
 - No pin uses the west edge's north half. The keep-out strip that is to keep cells away from it is not yet in the floorplan script.
 - The fill register sits in the north-west corner, within about 80 um of both the base pins and the new ones.
-- The header and fetch paths come from flops at their pins, and the base is closed against the ECO's 625 and 680 ps on both interfaces in both directions, though it is signed off with 500 and 560 ps.
+- The header and fetch paths come from flops at their pins, so that the tighter budgets fall on the port wires and buffers alone. The base is constrained and signed off with 500 and 560 ps, and its slack against 625 and 680 ps is first read in the ECO.
 
 The ECO moves the ``fill_`` pins in the same order, so that the pin nearest the north-west corner stays nearest it, lifts the keep-out strip, reroutes the fill nets and buffers them. It keeps to these limits:
 

@@ -68,6 +68,15 @@ final: route
 clean_flow:
 	rm -rf $(FLOW_BUILD)
 
+# FLOW VARIABLES
+# The own checks and the views read the corner libraries from the flow's variable file, which the stages do not write.
+.PHONY: flow_vars
+FLOW_VARS = $(FLOW_BUILD)/objects/asap7/wimble_ahc/base/vars.sh
+
+flow_vars:
+	$(ORFS) vars
+	test -f $(FLOW_VARS)
+
 # FLOORPLAN CHECK
 .PHONY: check_floorplan test_check_floorplan
 

@@ -37,7 +37,7 @@ x-after-reset-negative:
 
 # CLOCK REPORT: twenty buffers between the clk port and the tree
 # FLOW_VARS is written by the flow's "vars" target and gives the corner libraries.
-clock-report-negative:
+clock-report-negative: flow_vars
 	test -f $(FLOW_VARS)
 	mkdir -p $(NEGATIVE_DIR)
 	rm -f $(NEGATIVE_DIR)/clock_report.log
