@@ -115,9 +115,11 @@ def pin_side(master, orient, name):
 
 
 def track_y(y, master, orient, mode):
-    # Every macro pin sits on the M4 grid in the macro's own frame; a vertical flip moves that grid by the height.
+    # Every macro pin centre sits on the M4 grid in the macro's own frame, TRACK_OFFSET above a multiple of the pitch.
+    # A vertical flip puts a pin at the origin plus the height less that offset, so the origin then needs twice the
+    # offset less the height.
     flipped = orient in ("MX", "R180")
-    offset = (TRACK_OFFSET - (master["height"] % TRACK_PITCH)) if flipped else 0.0
+    offset = (2 * TRACK_OFFSET - (master["height"] % TRACK_PITCH)) if flipped else 0.0
     return snap(y, TRACK_PITCH, offset % TRACK_PITCH, mode)
 
 
@@ -213,6 +215,19 @@ def main():
             "pins": side,
             "box": (round(left, 4), bottom, round(left + master["width"], 4), round(bottom + master["height"], 4)),
         }
+
+    # Pins off the M4 tracks leave the detailed router without access points (DRT-0255).
+    for one in placed.values():
+        master = masters[one["master"]]
+        flipped = one["orient"] in ("MX", "R180")
+        for pin, (x0, y0, x1, y1) in master["pins"].items():
+            if pin.startswith(("VDD", "VSS")):
+                continue
+            centre = (y0 + y1) / 2
+            y = one["box"][1] + (master["height"] - centre if flipped else centre)
+            steps = (y - TRACK_OFFSET) / TRACK_PITCH
+            if abs(steps - round(steps)) > 1e-3:
+                sys.exit(f"floorplan: {one['instance']}/{pin} at y {y:.4f} is off the M4 tracks")
 
     for one in placed.values():
         for other in placed.values():
