@@ -9,6 +9,7 @@ FLOW_RESULTS   = build/flow/results/asap7/wimble_ahc/base
 all: final
 
 include flow/flow.mk
+include flow/views.mk
 include tests/cases/negative.mk
 
 # MODELS
