@@ -724,7 +724,7 @@ The height is the data row (84 um), the tag row (42 um) and the band between the
      - MX
      - West, same channel
 
-The positions are snapped to the placement grid by the script.
+The script snaps x to the placement grid and y to the M4 tracks, so that every macro pin centre lies on a track. A vertically flipped macro (MX or R180) therefore stands 24 nm above a multiple of the 48 nm pitch, less its height. In the first full run the flipped macros stood 12 nm off, and detailed routing found no path into their pins (run R08).
 
 - Data row, flush with the north edge (y 77 to 161). D1 and D2 abut back to back. The read pins lie in the lower 37 um of each macro, at the bottom of its channel next to the band, and the clock and control pins at the top. A 2:1 select at each channel mouth halves the read nets. Only 256 bits cross the band from the first mouth to the second, where the last 2:1 stage sits, and run on east.
 - Tag row, flush with the south edge (y 0 to 42), x 73 to 185.9. The flipped orientations put the read pins at the top of the channels, next to the band, and the clock and address pins at the south end, near the clock pin. The 10 um gap between T1 and T2 carries the clock in.

@@ -78,3 +78,12 @@ Each run that decided something has a record in this folder. Slacks are at the s
      - 
      - 
      - routable, 18.5% of the resources used
+   * - R08
+     - detailed routing, stopped in its first pass
+     - +0.6
+     - 0
+     - +5.0
+     - 0
+     - 
+     - 8,584
+     - DRT-0255 at T1: flipped macros 12 nm off the M4 tracks
