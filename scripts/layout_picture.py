@@ -45,7 +45,12 @@ def dump(odb_path, json_path):
         json.dump(shapes, handle)
 
 
-def draw(json_path, png_path, width, height):
+# GDS layer and colour of each routing layer drawn over a routed design
+ROUTING = [("M2", 20, 0x9BB7D4), ("M3", 30, 0x7FB069), ("M4", 40, 0xE6AA68), ("M5", 50, 0xCA3C25), ("M6", 60, 0x6A4C93),
+           ("M7", 70, 0x1D3461)]
+
+
+def draw(json_path, png_path, width, height, gds_path=None):
     import klayout.db as db
     import klayout.lay as lay
 
@@ -70,12 +75,27 @@ def draw(json_path, png_path, width, height):
     view.show_layout(layout, False)
     view.set_config("background-color", "#ffffff")
     view.set_config("grid-visible", "false")
+
+    # A routed design shows its wires, which cover the cells, so the cells are left out.
+    if gds_path:
+        routed = view.load_layout(gds_path, True)
+        view.clear_layers()
+        for name, number, colour in ROUTING:
+            properties = lay.LayerPropertiesNode()
+            properties.source = f"{number}/0@{routed + 1}"
+            properties.frame_color = colour
+            properties.fill_color = colour
+            properties.dither_pattern = 0
+            properties.width = 0
+            view.insert_layer(view.end_layers(), properties)
     for name, (frame, fill) in STYLES.items():
+        if gds_path and name in ("cells", "clock"):
+            continue
         properties = lay.LayerPropertiesNode()
         properties.source_layer_index = indices[name]
         properties.frame_color = frame
         properties.fill_color = fill
-        properties.dither_pattern = 0
+        properties.dither_pattern = 1 if gds_path and name == "core" else 0
         properties.width = 1
         view.insert_layer(view.end_layers(), properties)
     view.max_hier()
@@ -89,6 +109,7 @@ def main():
     parser.add_argument("png")
     parser.add_argument("--width", type=int, default=800)
     parser.add_argument("--height", type=int, default=512)
+    parser.add_argument("--gds", help="GDS of a routed design, whose wires are drawn")
     parser.add_argument("--json", help="internal: the shape dump")
     parser.add_argument("--step", choices=["dump", "draw"], help="internal")
     args = parser.parse_args()
@@ -97,7 +118,7 @@ def main():
         dump(args.odb, args.json)
         return
     if args.step == "draw":
-        draw(args.json, args.png, args.width, args.height)
+        draw(args.json, args.png, args.width, args.height, args.gds)
         return
 
     # OpenROAD's Python reads the database and KLayout's draws it, so each step runs in its own interpreter.
@@ -109,6 +130,8 @@ def main():
         python = os.environ.get("PYTHON_EXE", "python3")
         draw_step = [python, script, args.odb, args.png, "--json", shapes, "--step", "draw",
                      "--width", str(args.width), "--height", str(args.height)]
+        if args.gds:
+            draw_step += ["--gds", os.path.abspath(args.gds)]
         subprocess.run(draw_step, check=True)
 
 
