@@ -8,8 +8,11 @@ read_db $::env(CLOCK_SLEW_ODB)
 read_sdc $::env(CLOCK_SLEW_SDC)
 set_propagated_clock [all_clocks]
 
+# The timer sees extracted parasitics only through SPEF.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(CLOCK_SLEW_NETS).spef
+read_spef $::env(CLOCK_SLEW_NETS).spef
 
 # SLEW BY CLOCK NET
 # The sinks are the register and macro clock pins and the clock inputs of the clock gates.
