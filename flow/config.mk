@@ -64,8 +64,6 @@ export MIN_ROUTING_LAYER     = M2
 export MAX_ROUTING_LAYER     = M7
 export MIN_CLK_ROUTING_LAYER = M5
 export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/grt_pre.tcl
-export PRE_FILLCELL_TCL      = $(FLOW_DIR)/fill_pre.tcl
-export WIMBLE_CLOCK_SLEW_TCL = $(FLOW_DIR)/clock_slew.tcl
 
 # FINISHING
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_pre.tcl

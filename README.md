@@ -29,6 +29,8 @@ Figures are from the runs named, each recorded under `runs/`. The SRAM views are
 
 The bench passes all eleven runs on the RTL through `signoff`, with mutants caught 26 of 30 over all modules and 20 of 20 in control logic, and 99.2% of lines and 98.6% of branches covered. The four survivors change only the order in which pending fetch requests leave, which the specification leaves free, or the scrub's pace, which shows only after a stamp wrap (the long run `make bench-long`). `signoff run --early` on the placed database of R05 passes its sdc, constrained, exceptions and tap checks (45,386 timed endpoints, 18 exceptions).
 
+The RTL, the testbench and `design.json` are frozen at commit `24b9b51`. Since then an RTL change needs a reason from a report, a review finding or a failing test, named in the run record that makes it.
+
 ## Layout of the repository
 
 | Folder | Contents |
@@ -50,7 +52,7 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs the reference model's tests, the testbench and its mutants through `signoff`, the flow through placement, the floorplan check and `signoff run --early` on the placed database. From an empty checkout it took 28 minutes on a 15-core machine, with the bench and placement side by side. `make model` runs the protocol models (outside CI), and `make signoff` rebuilds everything to GDS and runs the whole sign-off with the project's own checks.
+It runs the reference model's tests, the testbench, its coverage and its mutants through `signoff`, the flow through placement, the floorplan check and `signoff run --early` on the placed database. From an empty checkout it took 28 minutes on a 15-core machine, with the bench and placement side by side, measured before coverage was added to it. `make model` runs the protocol models (outside CI). `make signoff` rebuilds everything to GDS and runs the whole sign-off with the project's own checks, and `make views` writes the hand-off views (GDS, LEF abstract, Liberty for the slow and fast corners, netlist, SPEF and SDC) into `build/views`.
 
 ## Tools
 
