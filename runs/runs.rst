@@ -87,3 +87,12 @@ Each run that decided something has a record in this folder. Slacks are at the s
      - 
      - 8,584
      - DRT-0255 at T1: flipped macros 12 nm off the M4 tracks
+   * - R09
+     - detailed route, clean
+     - +0.5
+     - 0
+     - +5.0
+     - 0
+     - 0
+     - 8,634
+     - first routed database; clock skew 89.9 ps (estimate) and one leaf at 63.8 ps of slew
