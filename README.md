@@ -2,7 +2,7 @@
 
 Wimble-AHC is the address-handle cache of one datagram send slice of an 800G scale-out NIC. It takes unreliable-datagram work requests from the send-queue scheduler, looks up each request's address handle in a 4-way, 1,024-entry cache and sends a 768-bit RoCEv2 header descriptor to the packet builder. Misses fetch the path state from host memory through the DMA engine, and later requests of the same send queue wait behind them in order. The block is built flat in ASAP7 at 800 MHz, with ten SRAMs and about 48,000 logic cells.
 
-![Placed layout, run R05: macros grey, standard cells blue, clock gates and clock buffers red, pins orange](runs/img/r05_placed.png)
+![Routed layout, run R09: macros grey, wires on M2 (light blue), M3 (green), M4 (orange), M5 (red), M6 (purple) and M7 (dark blue), the clock-gap blockage pink, pins orange](runs/img/r09_routed.png)
 
 **Status: not signed off.** The design has been routed (run R09): no global-route overflow, a clean detailed route and no antenna violation. Its first whole sign-off run has not been recorded yet, and every open item is listed in `signoff/pending`, among them a clock skew of 89.9 ps on the placement estimate and one register leaf at 63.8 ps of clock-pin slew.
 
