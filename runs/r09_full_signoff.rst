@@ -53,3 +53,38 @@ A fill hook (``7d106bb``) was meant to measure the clock-pin slew at TT on the r
     Clock nets over the threshold: 1
 
 With the fix, the hook moved 13 of the leaf's 30 registers to a copy of its buffer (the widest gap between them is only 4.6 um), but ``detailed_route`` then started a full routing from the guides (track assignment of about 262,000 vertical wires, 24 GB by the third tenth of the first pass). That costs as much as the first detailed route, so the hook was stopped and taken out of the flow, and the database signed off below is the unsplit one. The split has to come before detailed routing, in the tree step or on the global-route database, where the leaf's slew can only be estimated.
+
+Sign-off
+--------
+
+``make signoff`` ran the final step (extraction, report, GDS) on this database and then ``signoff run signoff/wimble_ahc.toml --record -j 8`` in both modes at every corner. The checks that failed, each now a row in ``signoff/pending``::
+
+    FAIL  structure    4 of 6 items passed
+            fail constant_output: 345 constant outputs not listed under [[allow]] ...
+            fail unread_input: 27 unread inputs not listed under [[allow]] ...
+    FAIL  crossings    1 of 2 items passed
+            fail unlisted/func: 80 crossings with no [[crossing]] entry ...
+    FAIL  electrical   7 of 13 items passed
+            fail slew/func/SS: 159 pins over; worst u_engine/u_miss_buffer/_14659_/C 0.4003 ns (at most 0.32) ...
+    FAIL  slack        33 of 36 items passed
+            fail setup/func/SS: -0.020382 ns (at least 0), u_engine/u_lookup/u_tag_ram_0/u_macro/rd_out[41] to
+                 u_engine/u_fetch_table/g_entry[20].u_gate/u_cell_split0/ENA; 20 of 22426 endpoints miss, by 0.101 ns in all
+            fail hold/func/FF: -0.020323 ns (at least 0), u_engine/u_fill_in/record[16]$_DFF_P_/QN to
+                 u_engine/u_data_path/u_data_ram_1/u_macro/wd_in[16]; 83 of 22418 endpoints miss, by 0.5608 ns in all
+    FAIL  gatesim      0 of 22 items passed
+            fail synth/test=workload: fails from seed3, ones: BENCH FAIL at cycle 4: hdr_valid or hdr_data changed before the transfer
+            fail final/test=workload: fails from seed1, seed2, ones: BENCH FAIL at cycle 2: ...
+    FAIL  clocks       14 of 16 items passed
+            fail slew/func/TT: 63.829 ps (at most 60), u_engine/u_lookup/s1_index[0]$_DFF_P_/CLK; 11 of 10157 pins over
+
+Lock, design, bench, coverage, mutants, size, equivalence, placement, macros, grid, routing, power, IR drop, DRC, LVS, parasitics, corners, SDC, constrained and exceptions passed. Antennas had nothing to judge (the kit has no antenna rules), and the IR check read ideal supplies over the 12 M9 pin shapes of each rail.
+
+Diagnosis and next steps
+------------------------
+
+- Hold: the flow repaired hold to 5 ps with global-route parasitics, and the SRAM data inputs lost up to 25 ps once extracted. A hold repair on the routed database with the extracted parasitics, as a scripted stage, is the next step.
+- Setup: 20 endpoints from the tag macros' read data to the fetch-table clock-gate enables, 20 ps short, through the typical-only SRAM view.
+- Electrical slew: the worst pins are inputs of miss-buffer logic at 400 ps against the 320 ps limit, where the flow's repair with global-route parasitics had found 9 slew violations. A repair of the design rules on the routed database belongs in the same scripted stage as the hold repair.
+- Clock: the leaf of 30 registers at 63.8 ps must be split before detailed routing, and the skew of 89.9 ps on the estimate needs the late leaves of ``u_core_regs`` brought forward or the miss-buffer gated nets delayed.
+- Structure and crossings: configuration work, each constant output and unread input with its reason from the interface specification, and a ``[[crossing]]`` entry for each synchronizer and for the held request data and command.
+- Gate simulation: every test fails from some random starting states within the first four cycles; the cause is not yet diagnosed.
