@@ -88,3 +88,5 @@ Diagnosis and next steps
 - Clock: the leaf of 30 registers at 63.8 ps must be split before detailed routing, and the skew of 89.9 ps on the estimate needs the late leaves of ``u_core_regs`` brought forward or the miss-buffer gated nets delayed.
 - Structure and crossings: configuration work, each constant output and unread input with its reason from the interface specification, and a ``[[crossing]]`` entry for each synchronizer and for the held request data and command.
 - Gate simulation: every test fails from some random starting states within the first four cycles; the cause is not yet diagnosed.
+
+The run ended with ``SIGNOFF FAIL wimble_ahc (not signed off): 22 passed; failed: gatesim, structure, crossings, slack, clocks, electrical``. Its pending rows were written after the run had read the list, so no run has yet shown the verdict with them in place. Figures that passed: IR drop 1.47% on VDD and 1.39% on VSS with ideal supplies on the M9 pins, DRC 0 violations (the deck's 52,834 stock markers aside), LVS clean, 46,996 logic cells, 77.9 mW on the workload at TT, and port skew 36.9 ps on ``clk`` against 62.5 ps. The recorded figures are in ``runs/signoff.csv``.

@@ -4,7 +4,7 @@ Wimble-AHC is the address-handle cache of one datagram send slice of an 800G sca
 
 ![Routed layout, run R09: macros grey, wires on M2 (light blue), M3 (green), M4 (orange), M5 (red), M6 (purple) and M7 (dark blue), the clock-gap blockage pink, pins orange](runs/img/r09_routed.png)
 
-**Status: not signed off.** The design has been routed (run R09): no global-route overflow, a clean detailed route and no antenna violation. Its first whole sign-off run has not been recorded yet, and every open item is listed in `signoff/pending`, among them a clock skew of 89.9 ps on the placement estimate and one register leaf at 63.8 ps of clock-pin slew.
+**Status: not signed off.** The design has been routed and taken through its first whole sign-off run (run R09): no global-route overflow, a clean detailed route, DRC and LVS passed, IR drop 1.5%. `signoff` failed six checks, which stand in `signoff/pending` with their figures: setup (-20 ps) and hold (-20 ps), pin slew, the slew of one clock leaf, gate simulation from some starting states, and the structure and crossing lists of the configuration. The clock skew (89.9 ps on the placement estimate) is over its limit too.
 
 ## Targets and results
 
@@ -12,19 +12,19 @@ Figures are from the runs named, each recorded under `runs/`. The SRAM views are
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Core clock at SS (0.63 V, 100 C) | 800 MHz, setup slack at least 0 | +0.54 ps after repair with global-route parasitics; not yet measured with extracted parasitics | R09 |
-| Hold at SS and FF | slack at least 0 | +5.03 ps after repair with global-route parasitics (2,960 hold buffers after the tree, 151 after global route); not yet measured with extracted parasitics | R09 |
+| Core clock at SS (0.63 V, 100 C) | 800 MHz, setup slack at least 0 | -20.4 ps with extracted parasitics, 20 of 22,426 endpoints (sign-off) | R09 |
+| Hold at SS and FF | slack at least 0 | -20.3 ps at FF, 83 endpoints at SRAM data inputs (sign-off) | R09 |
 | Hit throughput | at least 400 M requests/s | 400.0 M/s (`FIGURE hit_mrps`) | bench `+test=workload` |
 | Hit latency | at most 7 edges, request to descriptor | 6 edges in the workload | bench `+test=workload` |
 | Miss throughput | about 21 M/s at 32 entries and 1.5 us | 28.3 M/s at 43 entries and a 1,200-cycle fill | bench `+test=miss` |
-| Size | about 48,000 cells, `OUTSTANDING_FETCHES` 16 to 48 | 48,155 logic cells at 43 entries | R01 |
+| Size | about 48,000 cells, `OUTSTANDING_FETCHES` 16 to 48 | 46,996 logic cells in the final netlist at 43 entries (sign-off) | R09 |
 | SLVT share | at most 25% of cells | 17.2% after placement | R05 |
 | Clock insertion and skew at SS | at most 350 ps and 80 ps | 312.9 ps and 89.9 ps on the placement estimate of the R09 tree (FF: 80.3 ps of skew), over the skew limit; one leaf at 63.8 ps of clock-pin slew at TT with OpenRCX parasitics, over 60 | R09 |
 | Starting utilization and outline | 53%, 1.6:1, long edges north and south | 52.96%, 255.5 x 159.8 um core (1.599:1) | R09 floorplan |
 | Pins and layers | sides of the plan, signals on M1 to M7 | all 1,360 pins on their edges in order, routing M2 to M7 | R05 floorplan check |
 | Scan | full scan, nine chains | 10,157 scan flops on nine chains | R05 floorplan check |
-| Static IR drop | at most 3% per rail | not run | |
-| DRC and LVS | no class of error beyond a stock block's | detailed route clean (0 violations, 0 antenna violations); deck DRC and LVS not yet run | R09 |
+| Static IR drop | at most 3% per rail | 1.47% on VDD, 1.39% on VSS, with ideal supplies on the M9 pins (sign-off) | R09 |
+| DRC and LVS | no class of error beyond a stock block's | DRC passed (0 violations), LVS passed (sign-off) | R09 |
 | Late I/O change (ECO) | both revisions signed off | not started | |
 
 The bench passes all eleven runs on the RTL through `signoff`, with mutants caught 26 of 30 over all modules and 20 of 20 in control logic, and 99.2% of lines and 98.6% of branches covered. The four survivors change only the order in which pending fetch requests leave, which the specification leaves free, or the scrub's pace, which shows only after a stamp wrap (the long run `make bench-long`). `signoff run --early` on the placed database of R05 passes its sdc, constrained, exceptions and tap checks (45,386 timed endpoints, 18 exceptions).
