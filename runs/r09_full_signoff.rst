@@ -90,3 +90,36 @@ Diagnosis and next steps
 - Gate simulation: every test fails from some random starting states within the first four cycles; the cause is not yet diagnosed.
 
 The run ended with ``SIGNOFF FAIL wimble_ahc (not signed off): 22 passed; failed: gatesim, structure, crossings, slack, clocks, electrical``. Its pending rows were written after the run had read the list, so no run has yet shown the verdict with them in place. Figures that passed: IR drop 1.47% on VDD and 1.39% on VSS with ideal supplies on the M9 pins, DRC 0 violations (the deck's 52,834 stock markers aside), LVS clean, 46,996 logic cells, 77.9 mW on the workload at TT, and port skew 36.9 ps on ``clk`` against 62.5 ps. The recorded figures are in ``runs/signoff.csv``.
+
+Own checks
+----------
+
+``make signoff`` then ran the project's own checks. The scan shift simulation passed on the final netlist::
+
+    chain 0  clk         1183 flops  inverting  scan_out 1199/1199 bits  flop states 18928/18928  pass
+    ...
+    chain 8  apb_pclk     689 flops  inverting  scan_out 705/705 bits  flop states 11024/11024  pass
+    SCAN SHIFT PASS
+
+The four-state simulation could not run, since Icarus 13 stops on ``rtl/ahc_bucket.sv`` (8 elaboration errors at lines 78 to 97, a loop variable as an array index ahead of a part select), and it failed the target there, so the remaining own checks and the negative tests did not run under make. The clock report, the SLVT share and the floorplan check were then run by hand with the same commands on the same database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - Clock report, SS, ``clk``
+     - mean 247.8 ps, 201.5 to 290.7 ps, skew 89.2 ps: FAIL (limit 80)
+   * - Clock report, FF, ``clk``
+     - mean 169.2 ps, 132.0 to 212.3 ps, skew 80.3 ps: FAIL
+   * - Clock report, ``apb_pclk``
+     - skew 37.5 ps at SS, 23.3 ps at FF: pass
+   * - SLVT share
+     - 15.8% of 58,097 cells: pass
+   * - Floorplan check
+     - utilization 52.96%, outline 1.599:1, macros, keep-outs, 1,360 pins in order, layers M2 to M7, nine chains through 10,157 scan flops: all pass
+
+Time
+----
+
+The stages of this session's runs add up to about 4 h 20 min on 8 threads: synthesis 5 min, floorplan and placement 31, the tree 31, global route 19, detailed route 94, fill and the final step 14, ``signoff`` 58 and the own checks about 10. The runs were not one uninterrupted ``make signoff``: R08 stopped in detailed routing, and this run started again from the floorplan, so the figure is a sum of stage times.

@@ -18,11 +18,11 @@ Figures are from the runs named, each recorded under `runs/`. The SRAM views are
 | Hit latency | at most 7 edges, request to descriptor | 6 edges in the workload | bench `+test=workload` |
 | Miss throughput | about 21 M/s at 32 entries and 1.5 us | 28.3 M/s at 43 entries and a 1,200-cycle fill | bench `+test=miss` |
 | Size | about 48,000 cells, `OUTSTANDING_FETCHES` 16 to 48 | 46,996 logic cells in the final netlist at 43 entries (sign-off) | R09 |
-| SLVT share | at most 25% of cells | 17.2% after placement | R05 |
-| Clock insertion and skew at SS | at most 350 ps and 80 ps | 312.9 ps and 89.9 ps on the placement estimate of the R09 tree (FF: 80.3 ps of skew), over the skew limit; one leaf at 63.8 ps of clock-pin slew at TT with OpenRCX parasitics, over 60 | R09 |
+| SLVT share | at most 25% of cells | 15.8% of 58,097 cells in the final database | R09 |
+| Clock insertion and skew at SS | at most 350 ps and 80 ps | 290.7 ps and 89.2 ps with the final parasitics (FF: 212.3 ps and 80.3 ps), skew over the limit; one leaf at 63.8 ps of clock-pin slew at TT, over 60 (sign-off) | R09 |
 | Starting utilization and outline | 53%, 1.6:1, long edges north and south | 52.96%, 255.5 x 159.8 um core (1.599:1) | R09 floorplan |
-| Pins and layers | sides of the plan, signals on M1 to M7 | all 1,360 pins on their edges in order, routing M2 to M7 | R05 floorplan check |
-| Scan | full scan, nine chains | 10,157 scan flops on nine chains | R05 floorplan check |
+| Pins and layers | sides of the plan, signals on M1 to M7 | all 1,360 pins on their edges in order, routing M2 to M7 | R09 floorplan check |
+| Scan | full scan, nine chains | 10,157 scan flops on nine chains; a pattern shifted through every chain of the final netlist | R09 |
 | Static IR drop | at most 3% per rail | 1.47% on VDD, 1.39% on VSS, with ideal supplies on the M9 pins (sign-off) | R09 |
 | DRC and LVS | no class of error beyond a stock block's | DRC passed (0 violations), LVS passed (sign-off) | R09 |
 | Late I/O change (ECO) | both revisions signed off | not started | |
