@@ -49,21 +49,35 @@ early: place
 # The clock report reads the corner libraries from the flow's vars.sh and the parasitics that the final step extracted.
 FINAL_SPEF = $(FLOW_RESULTS)/6_final.spef
 
-own-checks: final flow_vars
+# Each check is a target of its own, so that "make -k" runs every one of them when one fails.
+OWN_CHECKS = check-scan-shift check-x-after-reset check-clocks check-vt-share check-final-floorplan
+.PHONY: $(OWN_CHECKS)
+
+own-checks: $(OWN_CHECKS)
+
+check-scan-shift: final
 	python3 scripts/scan_shift_sim.py --netlist $(FLOW_RESULTS)/6_final.v --chains $(FLOW_RESULTS)/scan_chains.json --work build/checks/scan_shift
+
+check-x-after-reset:
 	python3 scripts/x_after_reset_sim.py --work build/checks/x_after_reset
+
+check-clocks: final flow_vars
 	test -f $(FLOW_VARS) && test -f $(FINAL_SPEF)
 	. $(FLOW_VARS) && ODB_FILE=$(FLOW_RESULTS)/6_final.odb SDC_FILE=$(FLOW_RESULTS)/6_final.sdc \
 	  SLOW_SPEF_FILE=$(FINAL_SPEF) FAST_SPEF_FILE=$(FINAL_SPEF) CLOCK_REPORT_CLOCKS="clk apb_pclk" \
 	  openroad -exit -no_init -threads 4 scripts/clock_report.tcl
+
+check-vt-share: final
 	ODB_FILE=$(FLOW_RESULTS)/6_final.odb openroad -exit -no_init -threads 4 scripts/vt_share.tcl
+
+check-final-floorplan: final
 	python3 scripts/check_floorplan.py --odb $(FLOW_RESULTS)/6_final.odb --synth-netlist $(FLOW_RESULTS)/1_2_yosys.v --config flow/config.mk
 
 # The whole sign-off: signoff on the final database with its figures recorded, then the own checks and their failing
 # cases. The own checks run whatever signoff's verdict, and the target fails if either fails.
 signoff: final
 	signoff run $(SIGNOFF_CONFIG) --record -j 8; status=$$?; \
-	  $(MAKE) --no-print-directory own-checks negative test_check_floorplan || status=1; exit $$status
+	  $(MAKE) --no-print-directory -k own-checks negative test_check_floorplan || status=1; exit $$status
 
 clean:
 	rm -rf build/*

@@ -88,11 +88,11 @@ Each run that decided something has a record in this folder. Slacks are at the s
      - 8,584
      - DRT-0255 at T1: flipped macros 12 nm off the M4 tracks
    * - R09
-     - detailed route, clean
-     - +0.5
+     - full sign-off, both modes
+     - -20.4
+     - -101
+     - -20.3 at FF
      - 0
-     - +5.0
      - 0
-     - 0
-     - 8,634
-     - first routed database; clock skew 89.9 ps (estimate) and one leaf at 63.8 ps of slew
+     - 8,474
+     - SIGNOFF FAIL, six checks open; DRC, LVS and IR drop (1.5%) pass; clock skew 89.2 ps

@@ -4,7 +4,7 @@ Wimble-AHC is the address-handle cache of one datagram send slice of an 800G sca
 
 ![Routed layout, run R09: macros grey, wires on M2 (light blue), M3 (green), M4 (orange), M5 (red), M6 (purple) and M7 (dark blue), the clock-gap blockage pink, pins orange](runs/img/r09_routed.png)
 
-**Status: not signed off.** The design has been routed and taken through its first whole sign-off run (run R09): no global-route overflow, a clean detailed route, DRC and LVS passed, IR drop 1.5%. `signoff` failed six checks, which stand in `signoff/pending` with their figures: setup (-20 ps) and hold (-20 ps), pin slew, the slew of one clock leaf, gate simulation from some starting states, and the structure and crossing lists of the configuration. The clock skew (89.9 ps on the placement estimate) is over its limit too.
+**Status: not signed off.** The design has been routed and taken through its first whole sign-off run (run R09): no global-route overflow, a clean detailed route, DRC and LVS passed, IR drop 1.5%. `signoff` failed six checks, which stand in `signoff/pending` with their figures: setup (-20 ps) and hold (-20 ps), pin slew, the slew of one clock leaf, gate simulation from some starting states, and the structure and crossing lists of the configuration. Of the project's own checks, the scan shift simulation, the SLVT share and the floorplan check pass, the clock skew (89.2 ps with the final parasitics) is over its limit, and the four-state simulation cannot compile the RTL in Icarus.
 
 ## Targets and results
 
