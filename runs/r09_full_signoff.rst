@@ -123,3 +123,7 @@ Time
 ----
 
 The stages of this session's runs add up to about 4 h 20 min on 8 threads: synthesis 5 min, floorplan and placement 31, the tree 31, global route 19, detailed route 94, fill and the final step 14, ``signoff`` 58 and the own checks about 10. The runs were not one uninterrupted ``make signoff``: R08 stopped in detailed routing, and this run started again from the floorplan, so the figure is a sum of stage times.
+
+The own checks were then split into make targets of their own and run again with ``make -k own-checks negative test_check_floorplan``, so that each runs whatever the others give. Scan shift, SLVT share and the floorplan check passed, the clock report failed on skew as above, and the four-state check failed because it cannot compile. Of the negative tests, the swapped scan neighbours, the all-SLVT database and the rotated macro were caught. The four-state negative test cannot run for the same reason as its check. The clock-report negative test (twenty buffers ahead of the tree, 890.8 ps of insertion) failed at first because the report named only the last of two misses, and the base database now misses skew as well; the report now names every miss, and the test passed on a rerun::
+
+    slow   clk         9478    809.4    715.7    890.8    175.1  FAIL insertion over 350 ps, skew over 80 ps

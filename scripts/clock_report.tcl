@@ -99,13 +99,16 @@ puts [format "%-6s %-9s %6s %8s %8s %8s %8s  %s" corner clock sinks mean min max
 foreach row $rows {
   lassign $row corner clock_name count mean minimum maximum early_pin late_pin parasitics
   set skew [expr { $maximum - $minimum }]
-  set verdict "pass"
+  set misses {}
   if { $maximum > $insertion_limit_ps } {
-    set verdict "FAIL insertion over $insertion_limit_ps ps"
-    set failed [expr { max($failed, 1) }]
+    lappend misses "insertion over $insertion_limit_ps ps"
   }
   if { $skew > $skew_limit_ps } {
-    set verdict "FAIL skew over $skew_limit_ps ps"
+    lappend misses "skew over $skew_limit_ps ps"
+  }
+  set verdict "pass"
+  if { [llength $misses] } {
+    set verdict "FAIL [join $misses {, }]"
     set failed [expr { max($failed, 1) }]
   }
   puts [format "%-6s %-9s %6d %8.1f %8.1f %8.1f %8.1f  %s" $corner $clock_name $count $mean $minimum $maximum $skew $verdict]
