@@ -72,30 +72,38 @@ module ahc_bucket
   // elapsed time is found from the borrow out of the low half, to keep it off
   // the full subtraction. A bypassed way takes RATE, BURST and the profile of
   // the slot now in the second stage, which the bucket register holds next.
-  always_comb begin
-    for (int w = 0; w < 4; w++) begin
-      set_bypass[w] = merge && merge_way == 2'(w);
-      set_elapsed[w] = tick_now[15:0] - set_stamp[w][15:0];
-      set_high[w] = tick_now[22:16] - set_stamp[w][22:16];
-      set_borrow[w] = tick_now[15:0] < set_stamp[w][15:0];
-      set_time[w] = set_bypass[w] ? advance[15:0] : set_elapsed[w];
+  for (genvar w = 0; w < 4; w++) begin : g_way
+    logic       long_time;
+    logic [3:0] new_profile;
+
+    assign set_bypass[w] = merge && merge_way == 2'(w);
+    assign set_elapsed[w] = tick_now[15:0] - set_stamp[w][15:0];
+    assign set_high[w] = tick_now[22:16] - set_stamp[w][22:16];
+    assign set_borrow[w] = tick_now[15:0] < set_stamp[w][15:0];
+    assign set_time[w] = set_bypass[w] ? advance[15:0] : set_elapsed[w];
+
+    always_comb begin
       if (set_bypass[w]) begin
-        set_long[w] = advance_long;
+        long_time = advance_long;
       end else if (set_borrow[w]) begin
-        set_long[w] = set_high[w] != 7'd1;
+        long_time = set_high[w] != 7'd1;
       end else begin
-        set_long[w] = set_high[w] != 7'd0;
+        long_time = set_high[w] != 7'd0;
       end
       if (set_bypass[w]) begin
-        set_new_profile[w] = next_profile;
+        new_profile = next_profile;
       end else if (refill) begin
-        set_new_profile[w] = fill_profile;
+        new_profile = fill_profile;
       end else begin
-        set_new_profile[w] = set_profile[w];
+        new_profile = set_profile[w];
       end
-      for (int p = 0; p < PROFILES; p++) begin
-        set_profile_hot[w][p] = !set_bypass[w] && set_new_profile[w] == 4'(p);
-      end
+    end
+
+    assign set_long[w] = long_time;
+    assign set_new_profile[w] = new_profile;
+
+    for (genvar p = 0; p < PROFILES; p++) begin : g_profile
+      assign set_profile_hot[w][p] = !set_bypass[w] && new_profile == 4'(p);
     end
   end
 

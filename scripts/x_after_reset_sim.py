@@ -129,7 +129,11 @@ def main():
         (work / "iverilog.log").write_text(" ".join(command) + "\n" + build.stdout + build.stderr)
         if build.returncode != 0:
             messages = [line for line in (build.stdout + build.stderr).splitlines() if line.strip()]
-            raise CannotRun("Icarus did not compile the RTL:\n" + "\n".join(messages[:40]))
+            # Errors are listed ahead of the rest, because Icarus prints a "sorry" note for
+            # every constant select in an always_comb, and those notes hid the errors.
+            errors = [line for line in messages if re.search(r": (syntax )?error\b|error\(s\)|I give up", line)]
+            notes = [line for line in messages if line not in errors]
+            raise CannotRun("Icarus did not compile the RTL:\n" + "\n".join((errors + notes)[:40]))
         run = subprocess.run(["vvp", "-n", str(work / "x_after_reset.vvp")], capture_output=True, text=True,
                              timeout=args.timeout)
         (work / "vvp.log").write_text(run.stdout + run.stderr)
