@@ -87,3 +87,8 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_hit_mrps"           # FIGURE hit_mrps from the sustained all-hit workload
 min = 400.0
+
+# OUTLINE
+[[goal]]
+figure = "die_area_um2"             # 53% starting utilization at RTL freeze: 255.6 x 159.8 um core, 1.08 um margin
+max = 41800.0
