@@ -10,6 +10,12 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }
 
+# SRAM HOLD MARGIN
+# The SRAM inputs lost 25 ps of hold between the global-route repair and extraction in R09, so the macros' clock pins
+# carry 25 ps more hold uncertainty than the rest, and every hold repair leaves that much there.
+set sram_clock_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ fake*"] -filter "name =~ *clk"]
+set_clock_uncertainty -hold 33 $sram_clock_pins
+
 # DERATES
 set_timing_derate -early -cell_delay 0.95
 set_timing_derate -early -net_delay 0.95
@@ -34,16 +40,19 @@ set_input_delay {*}$core -min 0 [get_ports {req_valid req_data[*]}]
 set_output_delay {*}$core -max 440 [get_ports req_ready]
 set_output_delay {*}$core -min 0 [get_ports req_ready]
 
+# The header and fetch ports are built to the late I/O change's budgets (625 and 680 ps, where sign-off of the base
+# revision gives 500 and 560), so that the change finds no port path to repair under the frozen clock tree.
+
 # header descriptor, east edge
-set_output_delay {*}$core -max 500 [get_ports {hdr_valid hdr_data[*]}]
+set_output_delay {*}$core -max 625 [get_ports {hdr_valid hdr_data[*]}]
 set_output_delay {*}$core -min 0 [get_ports {hdr_valid hdr_data[*]}]
-set_input_delay {*}$core -max 500 [get_ports hdr_ready]
+set_input_delay {*}$core -max 625 [get_ports hdr_ready]
 set_input_delay {*}$core -min 0 [get_ports hdr_ready]
 
 # fetch request, north edge
-set_output_delay {*}$core -max 560 [get_ports {fetch_valid fetch_data[*]}]
+set_output_delay {*}$core -max 680 [get_ports {fetch_valid fetch_data[*]}]
 set_output_delay {*}$core -min 0 [get_ports {fetch_valid fetch_data[*]}]
-set_input_delay {*}$core -max 560 [get_ports fetch_ready]
+set_input_delay {*}$core -max 680 [get_ports fetch_ready]
 set_input_delay {*}$core -min 0 [get_ports fetch_ready]
 
 # fill, north edge

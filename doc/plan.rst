@@ -729,7 +729,7 @@ The script snaps x to the placement grid and y to the M4 tracks, so that every m
 - Data row, flush with the north edge (y 77 to 161). D1 and D2 abut back to back. The read pins lie in the lower 37 um of each macro, at the bottom of its channel next to the band, and the clock and control pins at the top. A 2:1 select at each channel mouth halves the read nets. Only 256 bits cross the band from the first mouth to the second, where the last 2:1 stage sits, and run on east.
 - Tag row, flush with the south edge (y 0 to 42), x 73 to 185.9. The flipped orientations put the read pins at the top of the channels, next to the band, and the clock and address pins at the south end, near the clock pin. The 10 um gap between T1 and T2 carries the clock in.
 - Band (y 42 to 77, x 62 to 235): the lookup loop and the write-back register over the tag channels, the bucket stages and the profile copy, the read select and parity, and the east half of the CAM. The west half of the CAM sits beside T3 (x 186 to 235, y 0 to 42).
-- West column (x 0 to 62): the input register and issue arbiter in the south-west beside the ``req_`` pins, the park macros flush with the south edge and facing each other with their read pins at the top, the queue lists above them, the APB slave and crossing near the APB pins, and the fill register in the north-west corner. The west edge's north half carries no pin in the base revision. A keep-out strip along it for the late I/O change is planned, but the floorplan script does not create it yet.
+- West column (x 0 to 62): the input register and issue arbiter in the south-west beside the ``req_`` pins, the park macros flush with the south edge and facing each other with their read pins at the top, the queue lists above them, the APB slave and crossing near the APB pins, and the fill register in the north-west corner. The west edge's north half carries no pin in the base revision. It keeps a strip free of cells for the late I/O change (see ECO strip below).
 - East strip (x 235 to 258, full height): the descriptor queue, the east register and the output buffers, with the fetch register at the north end under the ``fetch_`` pins.
 
 The macros block M1 to M4 only, so M5 to M7 cross them. The fill's write data reaches the data channels over the macros on M6, where 256 tracks take about 16 um of the 37 um along which the write pins lie. The channels are sized for the pins that leave through them:
@@ -737,6 +737,8 @@ The macros block M1 to M4 only, so M5 to M7 cross them. The fill's write data re
 - Data channels, 20 um. Each carries 1,046 pins of two macros, but only the 512 read nets leave through the mouth, onto about 550 M3 and 410 M5 tracks.
 - Tag channels, 18 um, for 276 pins (about 500 M3 and 375 M5 tracks), with room beside the read pins for the first compare stage and hold buffers.
 - Park channel, 12 um, for 416 signal pins and 128 tied mask pins (about 330 M3 and 250 M5 tracks).
+
+ECO strip. The late I/O change moves the 290 ``fill_`` pins, in their order, to the north half of the west edge (y 81 to 161). Beside them it places what the ECO may add: an input buffer for each of the 289 inputs, or, where the wire to the fill register is too long for the port budget, the first-stage flop itself. The worst case takes both, 289 scan flops (SDFHx1, 0.365 um2) and 289 BUFx4 (0.102 um2), or 135 um2. At a density of 30%, which leaves room for hold buffers and for pin access on both sides, that is 450 um2, so the strip is 5.4 um (100 sites) wide over the 79.9 um of the north half. The floorplan script puts a hard placement blockage there, which the ECO removes, and the floorplan check fails when the blockage is missing or a cell other than a tap or a filler stands in it. The fill register stays in the north-west corner, under its base pins on the north edge and east of the strip, where its new pins reach it too. The 290 nets from the strip to the register run east on M3 and M5, which offer about 3,900 tracks along the strip, so the strip needs no routing blockage.
 
 Halos are 2 um on macro edges that face logic. Pin edges get none, and the channels keep their full width for cells and wires. A sliver between macros too narrow for a useful row segment gets a hard placement blockage. Taps at a 25 um pitch, with end caps at each row segment, keep the cells within the kit's 30 um of a tap, in the channels too.
 
@@ -747,7 +749,7 @@ Halos are 2 um on macro edges that face logic. Pin edges get none, and the chann
      - Free area (um2)
      - Cell area (um2, estimate)
      - Density
-   * - West column, less macros, halos and the planned strip
+   * - West column, less macros, halos and the ECO strip
      - 8,700
      - 2,270
      - 26%

@@ -42,6 +42,14 @@ export PDN_TCL              = $(FLOW_DIR)/pdn.tcl
 export MACRO_ROWS_HALO_X    = 2
 export MACRO_ROWS_HALO_Y    = 2
 
+# REPAIR MARGINS
+# R09 lost 20.9 ps of setup between the global-route repair (+0.5 ps) and sign-off's extraction (-20.4 ps), so every
+# repair works to 25 ps. The transition and capacitance targets sit 20% under the library limits, because 9 slew misses
+# with global-route parasitics became 159 with extracted ones.
+export SETUP_SLACK_MARGIN = 25
+export SLEW_MARGIN        = 20
+export CAP_MARGIN         = 20
+
 # PLACEMENT
 export PLACE_DENSITY         = 0.62
 export GPL_ROUTABILITY_DRIVEN = 0
@@ -51,13 +59,13 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_post.tcl
 # CLOCK TREE
 # The clock buffers are SLVT, because LVT ones left the tree over the 300 ps insertion aim at SS.
 export CTS_BUF_LIST           = BUFx12_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
-export CTS_CLUSTER_SIZE       = 30
-export CTS_CLUSTER_DIAMETER   = 60
+# Leaves of 30 registers across 60 um reached 63.8 ps of clock-pin slew at TT in R09 and came last in the tree.
+export CTS_CLUSTER_SIZE       = 20
+export CTS_CLUSTER_DIAMETER   = 50
 export PRE_CTS_TCL            = $(FLOW_DIR)/cts_pre.tcl
 export POST_CTS_TCL           = $(FLOW_DIR)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN      = 10
-export SETUP_SLACK_MARGIN     = 0
 
 # ROUTING
 export MIN_ROUTING_LAYER     = M2

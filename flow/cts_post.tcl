@@ -77,7 +77,96 @@ foreach entry $::sram_clock_pins {
     utl::info FLW 813 "$inst_name/$pin_name fed from [$feed getName], [format %.1f $nearest_distance] um from [$nearest getName]"
     incr index
 }
+
+# GATED BRANCHES
+# A gate drives its registers itself, one level above the register leaves, and in R09 the gated registers arrived
+# 21 ps before the others (medians at SS with the final parasitics), which was most of the 89 ps of skew. A gate
+# whose registers arrive early by more than the limit takes a buffer ahead of its clock pin, in the threshold voltage
+# whose delay closes the gap best, tried in turn.
+set delay_masters {BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R}
+set early_limit 8.0
+
+proc gated_arrivals {} {
+    set gates [dict create]
+    set ungated {}
+    foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
+        set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
+        set arrival [get_property $pin arrival_max_rise]
+        if {[string match ICG* [[[$driver getInst] getMaster] getName]]} {
+            dict lappend gates [$driver getInst] $arrival
+        } else {
+            lappend ungated $arrival
+        }
+    }
+    set ungated [lsort -real $ungated]
+    set target [lindex $ungated [expr {[llength $ungated] / 2}]]
+    set gaps [dict create]
+    dict for {gate arrivals} $gates {
+        dict set gaps $gate [expr {$target - [tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    }
+    return [list $target $gaps]
+}
+
+set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+lassign [gated_arrivals] target gaps
+set delayed [dict create]
+dict for {gate gap} $gaps {
+    if {$gap <= $early_limit} continue
+    set clock_pin [$gate findITerm CLK]
+    set input [$clock_pin getNet]
+    lassign [$gate getLocation] x y
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $delay_masters 0]] "clkbuf_gate_[dict size $delayed]"]
+    set net [odb::dbNet_create $block "clknet_gate_[dict size $delayed]"]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $input
+    [$buffer findITerm Y] connect $net
+    $clock_pin disconnect
+    $clock_pin connect $net
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    dict set delayed $gate [list $buffer $gap]
+}
+set trials [dict create]
+foreach master $delay_masters {
+    dict for {gate entry} $delayed {
+        [lindex $entry 0] swapMaster [[ord::get_db] findMaster $master]
+    }
+    estimate_parasitics -placement
+    dict set trials $master [lindex [gated_arrivals] 1]
+}
+dict for {gate entry} $delayed {
+    set best [lindex [lsort -real -index 1 [lmap master $delay_masters {
+        list $master [expr {abs([dict get $trials $master $gate])}]
+    }]] 0 0]
+    [lindex $entry 0] swapMaster [[ord::get_db] findMaster $best]
+}
+# A gate still early with the slowest buffer gets a second one ahead of it.
+estimate_parasitics -placement
+lassign [gated_arrivals] target gaps
+set chained 0
+dict for {gate entry} $delayed {
+    if {[dict get $gaps $gate] <= $early_limit} continue
+    set first [lindex $entry 0]
+    set net [odb::dbNet_create $block "clknet_gate_${chained}_chain"]
+    $net setSigType CLOCK
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $delay_masters end]] "clkbuf_gate_${chained}_chain"]
+    [$buffer findITerm A] connect [[$first findITerm A] getNet]
+    [$buffer findITerm Y] connect $net
+    [$first findITerm A] disconnect
+    [$first findITerm A] connect $net
+    lassign [$first getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    incr chained
+}
+
+estimate_parasitics -placement
+lassign [gated_arrivals] target gaps
+set early [llength [lmap gap [dict values $gaps] {if {$gap > $early_limit} {set gap} else continue}]]
+set late [llength [lmap gap [dict values $gaps] {if {$gap < -$early_limit} {set gap} else continue}]]
+utl::info FLW 816 "[dict size $delayed] of [dict size $gaps] clock gates delayed, $chained by two buffers; against the ungated median of\
+    [format %.1f $target] ps, $early gates are still early and $late late by more than $early_limit ps."
 
 # TIMING REPAIR
 # Port budgets count from the registers' mean clock arrival, which exists only now, so the constraints are read again.

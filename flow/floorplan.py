@@ -20,6 +20,7 @@ TAG_CHANNEL = 18.0
 PARK_CHANNEL = 18.0
 CLOCK_GAP = 10.0
 EAST_SHARE = 0.27            # of the width beside the data row; the rest is the west column
+ECO_STRIP = 5.4              # keep-out along the north half of the west edge, for the late I/O change
 
 DATA = "fakeram7_256x256"
 TAG = "fakeram_256x64"
@@ -121,6 +122,12 @@ def track_y(y, master, orient, mode):
     flipped = orient in ("MX", "R180")
     offset = (2 * TRACK_OFFSET - (master["height"] % TRACK_PITCH)) if flipped else 0.0
     return snap(y, TRACK_PITCH, offset % TRACK_PITCH, mode)
+
+
+def strip_box(core, die):
+    # Whole rows from the die's middle to the core's north edge, so that no row is left half under the blockage.
+    low = snap((die[1] + die[3]) / 2, ROW_HEIGHT, core[1], "down")
+    return (core[0], low, round(core[0] + ECO_STRIP, 4), core[3])
 
 
 def main():
@@ -266,6 +273,12 @@ def main():
             high = snap(high, ROW_HEIGHT, core[1], "up")
             blockages.append((a[2], low, b[0], high))
 
+    # ECO STRIP
+    # The late I/O change moves the fill pins to the north half of the west edge and puts their input buffers or
+    # first-stage flops beside them, so that half is kept free of cells from the floorplan on.
+    strip = strip_box(core, die)
+    blockages.append(strip)
+
     # PIN ANCHORS, in die coordinates
     anchors = {
         "core": core,
@@ -274,6 +287,7 @@ def main():
         "clock_gap": (placed["T1"]["box"][2], placed["T2"]["box"][0]),
         "south_free": (core[0], placed["P0"]["box"][0] - HALO),
         "band": (placed["D0"]["box"][0], placed["T0"]["box"][3], placed["D3"]["box"][2], placed["D0"]["box"][1]),
+        "west_strip": strip,
     }
 
     # OUTPUT
@@ -305,6 +319,7 @@ def main():
         f"core             {width:.3f} x {height:.3f} um, {width / height:.3f}:1, utilization {100 * utilization:.2f}%",
         f"west column      {west_column:.3f} um, east strip {core[2] - placed['D3']['box'][2]:.3f} um",
         f"band             {band[2] - band[0]:.3f} x {band[3] - band[1]:.3f} um",
+        f"west strip       {strip[2] - strip[0]:.3f} x {strip[3] - strip[1]:.3f} um from y {strip[1]:.3f}",
     ]
     for role, one in placed.items():
         report.append(f"{role} {one['orient']:4} {one['box'][0]:9.3f} {one['box'][1]:9.3f}  {one['instance']}")

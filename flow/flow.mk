@@ -21,7 +21,8 @@ SYNTH_INPUTS     = $(FLOW_VERILOG) $(PROJECT_DIR)/constraints/wimble_ahc_flow.sd
                    "dont_use=$(FLOW_DONT_USE)" "verilog=$(notdir $(FLOW_VERILOG))"
 FLOORPLAN_INPUTS = $(FLOW_STAMPS)/synth $(FLOW_DIR)/floorplan.py $(FLOW_DIR)/macros.tcl $(FLOW_DIR)/pins.tcl \
                    $(FLOW_DIR)/pins_base.tcl $(FLOW_DIR)/tapcell_post.tcl $(FLOW_DIR)/pdn.tcl \
-                   $(FLOW_DIR)/scan_swap.tcl $(FLOW_DIR)/sdc_refresh.tcl $(FLOW_CONFIG):FLOORPLAN
+                   $(FLOW_DIR)/scan_swap.tcl $(FLOW_DIR)/sdc_refresh.tcl $(FLOW_CONFIG):FLOORPLAN \
+                   $(FLOW_CONFIG):REPAIR\ MARGINS
 PLACE_INPUTS     = $(FLOW_STAMPS)/floorplan $(FLOW_DIR)/scan_stitch.tcl $(FLOW_DIR)/place_post.tcl $(FLOW_CONFIG):PLACEMENT
 CTS_INPUTS       = $(FLOW_STAMPS)/place $(FLOW_DIR)/cts_pre.tcl $(FLOW_DIR)/cts_post.tcl $(FLOW_CONFIG):CLOCK\ TREE
 ROUTE_INPUTS     = $(FLOW_STAMPS)/cts $(FLOW_DIR)/grt_pre.tcl $(FLOW_CONFIG):ROUTING
@@ -89,3 +90,4 @@ check_floorplan: place
 
 test_check_floorplan: place
 	$(PROJECT_DIR)/tests/cases/floorplan_rotated_macro/run.sh $(FLOW_RESULTS) $(FLOW_BUILD)/tests/floorplan_rotated_macro
+	$(PROJECT_DIR)/tests/cases/floorplan_no_strip/run.sh $(FLOW_RESULTS) $(FLOW_BUILD)/tests/floorplan_no_strip
