@@ -26,7 +26,7 @@ cases:
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff_bench
 
-# The stamp wrap of the rate state needs 2**23 ticks, about eight minutes of simulation, so it runs outside sign-off.
+# The stamp wrap of the rate state needs 2**23 ticks, about 14 minutes of simulation, so it runs outside sign-off.
 BENCH_FILES = $(shell python3 -c "import json; d = json.load(open('design.json')); print(' '.join(d['files'] + d['bench']['files']))")
 
 bench-long:

@@ -79,7 +79,8 @@
       "+test=apb",
       "+test=core_reset +seed=3",
       "+test=core_reset +seed=4",
-      "+test=directed"
+      "+test=directed",
+      "+test=scrub"
     ]
   },
   "spec": "doc/interface.rst",

@@ -56,7 +56,7 @@ The plan was reviewed before design work by readers with no part in it, who work
      - The 23-bit stamp wraps, so a drained entry idle for one wrap and one tick earns one tick of tokens and is reported over rate.
      - Medium
      - A background scrub brings every valid bucket up to date well within a wrap. ``TICK`` is an APB setting, so a wrap can be reached in simulation.
-     - ``+test=wrap``, with ``TICK`` at 0, a drained bucket and an idle time of one stamp wrap and 5,000 cycles, expecting a full bucket. The run takes about six minutes and is not in the sign-off list of bench runs.
+     - ``+test=wrap``, with ``TICK`` at 0, a drained bucket in each way of one set and an idle time of one stamp wrap and 5,000 cycles, expecting four full buckets. The run takes about a quarter of an hour and is not in the sign-off list of bench runs. ``+test=scrub`` holds the scrub's pace in sign-off: under full load after an idle stretch, no slot goes to the scrub at the first interval end and exactly one goes to it just after each later end.
    * - R10
      - The band between the macro rows holds the CAM, loop, bucket, select and hold buffers at 66% before halos and over 100% with the kit's 10 um halos. The east strip is also full.
      - Medium
@@ -152,3 +152,8 @@ The plan was reviewed before design work by readers with no part in it, who work
      - Medium
      - No design change. The *Wimble-AHC interface* (Reset) requires core resets of one slice to be at least the DMA engine's longest fill latency apart.
      - Message model run ``messages-two-resets``, an expected failure that stays listed in ``make model``. No bench case yet.
+
+Mutant survivors
+----------------
+
+Three mutants drawn by sign-off survive the bench. Two change only the order in which waiting fetch requests leave (the round-robin pointer of the fetch register and the first-set tree behind it), which the *Wimble-AHC interface* (Fetch request) leaves free. The third makes the scrub skip two ways of every set. A bucket that the scrub misses changes no decision until it has been idle for a whole wrap of its stamp, 2^23 ticks, and a tick is at least one ``clk`` cycle, so the shortest run that can show it simulates 8.4 M cycles. At the bench's speed of about 10,000 cycles a second that is 14 minutes, far beyond the half minute that sign-off allows a bench run, so ``+test=wrap`` catches it outside sign-off.

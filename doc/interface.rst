@@ -238,6 +238,8 @@ Fetch request
 
 The DMA engine returns one fill for each fetch request, in any order, with ``ah_index``, ``entry`` and ``generation`` copied from it. It is not reset with the block.
 
+When several entries wait to send their fetch requests, the order in which the requests leave is free.
+
 Fill
 ----
 
@@ -463,6 +465,8 @@ Reset
 -----
 
 ``rst_n`` resets the core domain and ``apb_presetn`` the APB domain. Each passes a reset synchronizer in its own domain. The last request or fill accepted before a core reset falls at most on the third ``clk`` edge after ``rst_n`` falls, or the fourth when the synchronizer resolves late. From the next edge on, ``req_ready`` and ``fill_ready`` are low and the core logic is reset, so no transfer completes into a register being reset. Outputs that are valid on that edge may still transfer on it. ``apb_pready`` behaves in the same way on ``apb_pclk``. A reset ends three or four edges of its clock after its port rises.
+
+At power-up the registers of both domains hold no defined values. The outputs of a domain are undefined until its first reset has acted, which is on the fifth edge of its clock with the reset port low at the latest, and the valid/ready rules apply to them from the next edge on. Before then ``hdr_valid`` or ``fetch_valid`` can rise and fall again without a transfer, so the packet builder and the DMA engine must not take a transfer from the block until the core reset has acted.
 
 .. list-table::
    :header-rows: 1

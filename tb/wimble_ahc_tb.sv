@@ -274,7 +274,10 @@ module wimble_ahc_tb;
   logic [16:0] descriptor_rate[int];
   logic [22:0] descriptor_stamp[int];
   longint descriptor_cycles[$];
+  longint descriptor_ticks[$];
+  int descriptor_latencies[$];
   bit keep_descriptor_cycles = 0;
+  bit latency_by_run = 0;                 // the run times its hits itself
   int latency_min = 1000;
   int latency_max = 0;
   longint latency_samples = 0;
@@ -869,7 +872,7 @@ module wimble_ahc_tb;
     if (!hdr_data[43] && hdr_stall_count == request.stall_mark && last_contention >= request.accept - 12) begin
       contended_samples++;
       if (latency > contended_max) contended_max = latency;
-    end else if (!hdr_data[43] && hdr_stall_count == request.stall_mark) begin
+    end else if (!hdr_data[43] && hdr_stall_count == request.stall_mark && !latency_by_run) begin
       latency_samples++;
       if (latency < latency_min) latency_min = latency;
       if (latency > latency_max) latency_max = latency;
@@ -881,7 +884,11 @@ module wimble_ahc_tb;
     descriptor_seen[int'(hdr_data[15:0])] = 1;
     descriptor_rate[int'(hdr_data[15:0])] = {hdr_data[40], hdr_data[63:48]};
     descriptor_stamp[int'(hdr_data[15:0])] = hdr_data[86:64];
-    if (keep_descriptor_cycles) descriptor_cycles.push_back(cycle);
+    if (keep_descriptor_cycles) begin
+      descriptor_cycles.push_back(cycle);
+      descriptor_ticks.push_back(longint'(hdr_data[86:64]));
+      descriptor_latencies.push_back(latency);
+    end
     n_desc++;
     if (!hdr_data[40]) n_exceed++;
     if (hdr_data[42]) n_parity++;
@@ -1133,9 +1140,12 @@ module wimble_ahc_tb;
       fail($sformatf("an output held on clk edge %0d after rst_n fell was dropped on the next, so the core was reset on it, yet req_ready %b fill_ready %b on it",
                      LAST_ACCEPT_EDGE, ready_last_accept[1], ready_last_accept[0]));
     if (core_low_edges == LAST_ACCEPT_EDGE) ready_last_accept = {req_ready, fill_ready};
-    hdr_hold = (hdr_valid === 1'b1) && (hdr_ready !== 1'b1) && !core_quiet;
+
+    // Nothing is held before the first core reset has acted, because the outputs have no defined
+    // value from power-up until then and a valid seen there may be dropped by that reset.
+    hdr_hold = reset_seen && (hdr_valid === 1'b1) && (hdr_ready !== 1'b1) && !core_quiet;
     hdr_held = hdr_data;
-    fetch_hold = (fetch_valid === 1'b1) && (fetch_ready !== 1'b1) && !core_quiet;
+    fetch_hold = reset_seen && (fetch_valid === 1'b1) && (fetch_ready !== 1'b1) && !core_quiet;
     fetch_held = fetch_data;
 
     // transfers, judged once the first reset has acted
@@ -2592,29 +2602,135 @@ module wimble_ahc_tb;
   endtask
 
   // TEST: STAMP WRAP WITH SCRUB
+  // One handle in each way of a set, so that a scrub which skips any way leaves a bucket stale.
   task automatic test_wrap();
-    logic [23:0] index;
-    logic [15:0] last_id;
+    logic [23:0] set_handles[$];
+    logic [15:0] drain_ids[4];
+    logic [15:0] check_ids[4];
     longint idle;
     start_run();
     for (int p = 0; p < 16; p++) set_profile(p, 1, 60000);
     set_tick(0);
     set_ctrl(2'b11);
     dma_latency = 40;
-    index = fresh_index(9);
+    for (int w = 0; w < 4; w++) set_handles.push_back(fresh_index(9));
     idle = STAMP_WRAP + 5000;
     watchdog_cycles = cycle + idle + 100000;
-    void'(send(index, 1, 0, 0));
+    foreach (set_handles[w]) void'(send(set_handles[w], 1 + w, 0, 0));
     wait_idle(5000, "wrap fill");
-    for (int k = 0; k < 70; k++) void'(send(index, 1, 64000, 0));
+    if (n_fetch != 4) fail($sformatf("wrap run: %0d fetch requests for the four handles of one set", n_fetch));
+    for (int k = 0; k < 70; k++) foreach (set_handles[w]) drain_ids[w] = send(set_handles[w], 1 + w, 64000, 0);
     wait_idle(5000, "wrap drain");
+    foreach (set_handles[w])
+      if (!descriptor_rate.exists(int'(drain_ids[w])) || descriptor_rate[int'(drain_ids[w])][15:0] >= 16'd1000)
+        fail($sformatf("wrap run: handle %06h was not drained before the idle time", set_handles[w]));
     note("idling past a wrap of the stamp");
     wait_cycles(int'(idle));
-    last_id = send(index, 2, 64, 0);
+    foreach (set_handles[w]) check_ids[w] = send(set_handles[w], 5 + w, 64, 0);
     wait_idle(5000, "wrap check");
-    if (!descriptor_rate.exists(int'(last_id)) || descriptor_rate[int'(last_id)] !== {1'b1, 16'd59999})
-      fail("R9: after idling past a wrap of the stamp the bucket was not full");
+    foreach (set_handles[w])
+      if (!descriptor_rate.exists(int'(check_ids[w])) || descriptor_rate[int'(check_ids[w])] !== {1'b1, 16'd59999})
+        fail($sformatf("R9: after idling past a wrap of the stamp the bucket of handle %06h was not full", set_handles[w]));
     check_counters("wrap run");
+  endtask
+
+  // TEST: SCRUB PACE
+  // Under full load no slot is idle, so each scrub visit takes a slot ahead of a request and shows as a
+  // step of four ticks instead of two between descriptor stamps (TICK 0). After an idle stretch no visit
+  // is owed, so the first interval end of a burst leaves one due and each later end makes one overdue.
+  localparam int SCRUB_INTERVAL = 512;
+  localparam int SCRUB_REACTION = 8;
+
+  task automatic test_scrub();
+    logic [23:0] pool[$];
+    longint ends[$];
+    longint visits[$];
+    int first;
+    int last;
+    start_run();
+    for (int p = 0; p < 16; p++) set_profile(p, 1, 4000);
+    set_tick(0);
+    set_ctrl(2'b11);
+    dma_latency = 40;
+    watchdog_cycles = cycle + 40000;
+    for (int s = 0; s < 64; s++) pool.push_back(fresh_index(4 * s));
+    warm(pool);
+
+    // Idle for two intervals, so every visit due so far has found an idle slot. A lone hit's stamp then
+    // places the burst about 64 ticks after an interval end, in time to reach the full rate before the next.
+    descriptor_cycles.delete();
+    descriptor_ticks.delete();
+    descriptor_latencies.delete();
+    keep_descriptor_cycles = 1;
+    void'(send(pool[0], 0, 0, 0));
+    wait_idle(2000, "scrub probe");
+    wait_cycles(2 * SCRUB_INTERVAL);
+    if (descriptor_ticks.size() != 1) begin
+      fail("scrub run: no descriptor for the probe");
+      return;
+    end
+    while ((descriptor_ticks[0] + cycle - descriptor_cycles[0]) % SCRUB_INTERVAL != 64) @(posedge clk);
+    descriptor_cycles.delete();
+    descriptor_ticks.delete();
+    descriptor_latencies.delete();
+    latency_by_run = 1;
+    hit_stream(pool, 1300, 0, 64);
+    wait_idle(10000, "scrub burst");
+    keep_descriptor_cycles = 0;
+    latency_by_run = 0;
+
+    // slots taken from the steady stream
+    if (descriptor_ticks.size() != 1300) begin
+      fail($sformatf("scrub run: %0d descriptors for 1300 hits", descriptor_ticks.size()));
+      return;
+    end
+    first = 8;
+    last = descriptor_ticks.size() - 9;
+    for (int i = first + 1; i <= last; i++) begin
+      longint step;
+      step = descriptor_ticks[i] - descriptor_ticks[i - 1];
+      if (step == 4) visits.push_back(descriptor_ticks[i - 1] + 2);
+      else if (step != 2) fail($sformatf("scrub run: stamps step from %0d to %0d, so the burst was not at the full rate",
+                                         descriptor_ticks[i - 1], descriptor_ticks[i]));
+      if (descriptor_latencies[i] > ((step == 4) ? 9 : 7))
+        fail($sformatf("scrub run: hit with stamp %0d left %0d clk edges after its request", descriptor_ticks[i],
+                       descriptor_latencies[i]));
+    end
+    for (longint e = (descriptor_ticks[first] / SCRUB_INTERVAL + 1) * SCRUB_INTERVAL; e <= descriptor_ticks[last]; e += SCRUB_INTERVAL)
+      ends.push_back(e);
+    begin
+      string taken_list;
+      taken_list = "";
+      foreach (visits[i]) taken_list = {taken_list, $sformatf(" %0d", visits[i])};
+      note($sformatf("scrub run: steady stamps %0d to %0d with interval ends from %0d, scrub slots at ticks%s",
+                     descriptor_ticks[first], descriptor_ticks[last], ends[0], taken_list));
+    end
+    if (ends.size() < 3 || ends[0] - descriptor_ticks[first] < 32 || descriptor_ticks[last] - ends[ends.size() - 1] < 32) begin
+      fail($sformatf("scrub run: the steady burst from stamp %0d to %0d does not hold three interval ends well inside it",
+                     descriptor_ticks[first], descriptor_ticks[last]));
+      return;
+    end
+
+    // none at the first end, then exactly one just after every later end
+    foreach (visits[i]) begin
+      if (visits[i] < ends[0] + SCRUB_INTERVAL)
+        fail($sformatf("scrub run: a visit took the slot at tick %0d ahead of requests, with none overdue since the interval end at %0d",
+                       visits[i], ends[0]));
+    end
+    for (int k = 1; k < ends.size(); k++) begin
+      int taken;
+      taken = 0;
+      foreach (visits[i]) begin
+        if (visits[i] >= ends[k] && visits[i] < ends[k] + SCRUB_INTERVAL) begin
+          taken++;
+          if (visits[i] > ends[k] + SCRUB_REACTION)
+            fail($sformatf("scrub run: the visit overdue at tick %0d took a slot only at tick %0d", ends[k], visits[i]));
+        end
+      end
+      if (taken != 1)
+        fail($sformatf("scrub run: %0d slots taken by the scrub in the interval from tick %0d, expected 1", taken, ends[k]));
+    end
+    check_counters("scrub run");
   endtask
 
   // MAIN
@@ -2629,7 +2745,7 @@ module wimble_ahc_tb;
       burst_table[p] = 0;
     end
     if (!(test_name inside {"workload", "ordering", "miss", "backpressure", "errors", "parity", "apb", "core_reset",
-                            "directed", "wrap"})) begin
+                            "directed", "wrap", "scrub"})) begin
       fail($sformatf("unknown test %s", test_name));
       finish_run();
     end
@@ -2704,6 +2820,14 @@ module wimble_ahc_tb;
     #0.001;
     if (test_name == "directed") begin
       test_directed();
+      finish_run();
+    end
+  end
+
+  initial begin
+    #0.001;
+    if (test_name == "scrub") begin
+      test_scrub();
       finish_run();
     end
   end
