@@ -50,6 +50,9 @@ export SETUP_SLACK_MARGIN = 25
 export SLEW_MARGIN        = 20
 export CAP_MARGIN         = 20
 
+# ORFS clears SETUP_SLACK_MARGIN outside the stages that it knows use it, so the placement hook reads its own copy.
+export WIMBLE_SETUP_MARGIN = $(SETUP_SLACK_MARGIN)
+
 # PLACEMENT
 export PLACE_DENSITY         = 0.62
 export GPL_ROUTABILITY_DRIVEN = 0
