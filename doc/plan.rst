@@ -568,6 +568,16 @@ The two clocks are asynchronous to each other. In ``func``, ``scan_en`` is 0. In
 - ``rst_n`` and ``apb_presetn`` are asynchronous inputs, and the crossing carries signals both ways between ``clk`` and ``apb_pclk``. Each path into a synchronizer is bounded by ``set_max_delay -ignore_clock_latency`` of one core period (1.25 ns) with ``set_false_path -hold``, each with a comment giving its reason. There are no clock groups and no other false paths.
 - Synthesis maps to LVT, RVT and SLVT, with LVT first so that flops and fixed cells are LVT. The SLVT share (hold buffers included) is read from each placed design against the specification's 25%: 17.2% after placement in run R05.
 
+Repair margins
+--------------
+
+The flow repairs with estimated parasitics until global route, and sign-off times the extracted ones. The margins cover what that step cost in run R09.
+
+- Setup. R09 lost 20.9 ps between the last repair (+0.5 ps at global route) and sign-off (-20.4 ps), so every repair from the floorplan on works to 25 ps.
+- Hold at the SRAM inputs. The SRAM write data lost 25.3 ps between global route (+5.0 ps) and sign-off (-20.3 ps at FF), more than any register input, because the write-data nets cross the macros. The flow's SDC gives the SRAM clock pins 33 ps of hold uncertainty, 25 ps above the rest, and the other endpoints keep the flow's 10 ps after the tree and 5 ps after global route.
+- Slew and capacitance. Nine slew misses with global-route parasitics became 159 with extracted ones, so the repairs aim 20% under the library limits (256 ps against 320 ps at SS).
+- Whatever extraction still takes is repaired on the routed database with extracted parasitics, with incremental routing of the touched nets.
+
 Timing budgets
 --------------
 
@@ -811,7 +821,8 @@ The ``clk`` pin is in the gap between T1 and T2, 0.4 um from the die's centre li
 
 - The tree is built by the stock builder from the pin, with the clock wire estimated on M5, BUFx12 and larger LVT clock buffers, a non-default rule, and clock wires on M5 to M7.
 - The twelve SRAM clock pins (one on each tag and data macro, two on each park macro) are detached before the tree is built and hung on leaves of the register tree after it. The macros are then clocked with the registers they exchange data with, not from a separate macro tree.
-- Gated branches are checked for balance after the tree.
+- Each clock gate drives its registers itself, without buffers under it, and the builder sees the gate as one sink. In run R09 the gated registers therefore arrived about 21 ps before the others (medians at SS with the final parasitics), which was most of the 89 ps of skew. After the tree, each gate whose registers arrive more than 8 ps before the median of the ungated registers takes a BUFx2 ahead of its clock pin. The threshold voltage of that buffer is chosen by trying all three, and a gate still early with the slowest gets a second one.
+- Leaves carry at most 20 registers within 50 um. R09's leaves of 30 within 60 um came last in the tree and one reached 63.8 ps of clock-pin slew at TT, over the 60 ps limit.
 - We aim at 300 ps of insertion and 60 ps of skew at SS, leaving 50 ps and 20 ps under the specification's limits of 350 ps and 80 ps. LVT buffers gave 325 ps in the trials, so the clock buffers are SLVT (BUFx12 to BUFx24), which gave 279.5 ps and 64.4 ps at SS on the placement estimate in run R06.
 - Insertion delay and skew are read at SS after the tree, and the port registers' offsets from the mean arrival are read against sign-off's window at the first tree.
 - ``apb_pclk`` has its own small tree in the west column, from its pin at the west end of the south edge.
@@ -834,9 +845,9 @@ The next floorplan moves the ``fill_`` pins to the north half of the west edge, 
 
 The base layout prepares for it:
 
-- No pin uses the west edge's north half. The keep-out strip that is to keep cells away from it is not yet in the floorplan script.
+- No pin uses the west edge's north half, and a 5.4 um strip along it is kept free of cells (see ECO strip under Floorplan).
 - The fill register sits in the north-west corner, within about 80 um of both the base pins and the new ones.
-- The header and fetch paths come from flops at their pins, so that the tighter budgets fall on the port wires and buffers alone. The base is constrained and signed off with 500 and 560 ps, and its slack against 625 and 680 ps is first read in the ECO.
+- The header and fetch paths come from flops at their pins, so that the tighter budgets fall on the port wires and buffers alone. The flow builds the base to the ECO's 625 and 680 ps, so that the ECO finds no port path to repair under the frozen tree, while sign-off of the base holds it to its own 500 and 560 ps.
 
 The ECO moves the ``fill_`` pins in the same order, so that the pin nearest the north-west corner stays nearest it, lifts the keep-out strip, reroutes the fill nets and buffers them. It keeps to these limits:
 
