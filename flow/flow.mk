@@ -26,7 +26,8 @@ FLOORPLAN_INPUTS = $(FLOW_STAMPS)/synth $(FLOW_DIR)/floorplan.py $(FLOW_DIR)/mac
 PLACE_INPUTS     = $(FLOW_STAMPS)/floorplan $(FLOW_DIR)/scan_stitch.tcl $(FLOW_DIR)/place_post.tcl $(FLOW_CONFIG):PLACEMENT
 CTS_INPUTS       = $(FLOW_STAMPS)/place $(FLOW_DIR)/cts_pre.tcl $(FLOW_DIR)/cts_post.tcl $(FLOW_CONFIG):CLOCK\ TREE
 ROUTE_INPUTS     = $(FLOW_STAMPS)/cts $(FLOW_DIR)/grt_pre.tcl $(FLOW_CONFIG):ROUTING
-FINAL_INPUTS     = $(FLOW_STAMPS)/route $(FLOW_DIR)/final_pre.tcl $(FLOW_CONFIG):FINISHING
+REPAIR_INPUTS    = $(FLOW_STAMPS)/route $(FLOW_DIR)/route_repair.tcl $(FLOW_CONFIG):REPAIR\ MARGINS
+FINAL_INPUTS     = $(FLOW_STAMPS)/repair $(FLOW_DIR)/final_pre.tcl $(FLOW_CONFIG):FINISHING
 
 # A stage runs again only when the digest of its inputs' content differs from its stamp, or its result is gone.
 # $(1) stage, $(2) inputs, $(3) result, $(4) commands
@@ -41,7 +42,7 @@ define flow_stage
 endef
 
 # STAGES
-.PHONY: synth floorplan place cts route final clean_flow
+.PHONY: synth floorplan place cts route repair final clean_flow
 
 synth:
 	$(call flow_stage,synth,$(SYNTH_INPUTS),$(FLOW_RESULTS)/1_synth.odb,\
@@ -63,7 +64,14 @@ cts: place
 route: cts
 	$(call flow_stage,route,$(ROUTE_INPUTS),$(FLOW_RESULTS)/5_route.odb,$(ORFS) do-route)
 
-final: route
+# The repair starts from the router's result each time and writes 5_route.odb again, with its parasitics.
+repair: route
+	$(call flow_stage,repair,$(REPAIR_INPUTS),$(FLOW_RESULTS)/5_route.spef,\
+		rm -f $(FLOW_RESULTS)/5_route.spef && \
+		cp $(FLOW_RESULTS)/5_3_fillcell.odb $(FLOW_RESULTS)/5_route_unrepaired.odb && \
+		$(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/route_repair.tcl RUN_LOG_NAME_STEM=5_4_route_repair)
+
+final: repair
 	$(call flow_stage,final,$(FINAL_INPUTS),$(FLOW_RESULTS)/6_final.gds,$(ORFS) do-finish do-gds)
 
 clean_flow:

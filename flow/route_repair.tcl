@@ -1,0 +1,191 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_route_unrepaired.odb 5_route.sdc
+
+# Port budgets count from the registers' mean clock arrival, as after the clock tree stage.
+set ::clock_tree_built 1
+source $::env(WIMBLE_SDC)
+set_propagated_clock [all_clocks]
+
+# EXTRACTION
+# The timer does not see what extract_parasitics leaves in the database, so the result is written as SPEF and read back
+# for each corner. The database copy is then dropped, because the written database would otherwise carry it.
+proc extract_corners {spef} {
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $spef
+    foreach corner $::env(CORNERS) {
+        read_spef -corner $corner $spef
+    }
+    foreach net [[ord::get_db_block] getNets] {
+        $net destroyParasitics
+    }
+}
+
+proc report_figures {stage} {
+    foreach corner $::env(CORNERS) {
+        set setup_ends [llength [find_timing_paths -path_delay max -scenes $corner -group_path_count 1000000 -slack_max 0]]
+        set hold_ends [llength [find_timing_paths -path_delay min -scenes $corner -group_path_count 1000000 -slack_max 0]]
+        set report $::env(REPORTS_DIR)/5_4_route_repair_${stage}_$corner.rpt
+        report_check_types -max_slew -max_capacitance -max_fanout -violators -scenes $corner > $report
+        set counts {slew 0 capacitance 0 fanout 0}
+        set check ""
+        set file [open $report]
+        foreach line [split [read $file] \n] {
+            regexp {^max (slew|capacitance|fanout)$} $line -> check
+            if {[string match *VIOLATED* $line]} {
+                dict incr counts $check
+            }
+        }
+        close $file
+        utl::info FLW 821 [format "%s, %s: setup %.1f ps at %d endpoints, hold %.1f ps at %d, slew %d, capacitance %d, fanout %d" \
+            $stage $corner [sta::worst_slack -scene $corner -max] $setup_ends \
+            [sta::worst_slack -scene $corner -min] $hold_ends {*}[dict values $counts]]
+    }
+}
+
+define_process_corner -ext_model_index 0 X
+extract_corners $::env(RESULTS_DIR)/5_route_unrepaired.spef
+report_figures before
+
+# SNAPSHOT
+remove_fillers
+set block [ord::get_db_block]
+set cells_before [llength [$block getInsts]]
+set masters [dict create]
+foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+
+proc net_pins {net} {
+    set pins [lmap iterm [$net getITerms] { string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName] }]
+    lsort [concat $pins [lmap bterm [$net getBTerms] { $bterm getName }]]
+}
+
+set connections [dict create]
+foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+        dict set connections [$net getName] [net_pins $net]
+    }
+}
+
+# REPAIR
+# Every net keeps its extracted parasitics until the repair changes it. The global routes read back from the routed
+# database do not reach every pin (RSZ-0074), so the design repair buffers on Steiner trees and estimates changed nets
+# from placement. The timing repair switches to the incremental global routes by itself on a routed design.
+global_route -start_incremental
+est::set_parasitics_src placement
+
+repair_design_helper
+
+# Paths are timed on extracted parasitics here, so the hold margin only has to cover the nets that are routed again,
+# as after global route. On R09 the flow's 10 ps took 1250 endpoints into the repair and added 1231 buffers, where
+# 5 ps took 204 and added 185.
+set ::env(HOLD_SLACK_MARGIN) 5
+repair_timing_helper
+
+# LEGALIZATION
+# Only new and resized cells may move. Every other cell is locked while the placer runs and gets its status back after.
+set changed {}
+set statuses [dict create]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+        lappend changed $inst
+    } else {
+        dict set statuses $inst [$inst getPlacementStatus]
+        $inst setPlacementStatus LOCKED
+    }
+}
+set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+detailed_placement
+dict for {inst status} $statuses {
+    $inst setPlacementStatus $status
+}
+utl::info FLW 822 "[llength $changed] cells new or resized, [expr {[llength [$block getInsts]] - $cells_before}] added."
+
+# STALE WIRES
+# A net whose pins changed, or whose cells were resized or moved, loses its wire and is routed again from its guide.
+set stale [dict create]
+foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set stale $net 1
+        }
+    }
+}
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set name [$net getName]
+    if {![dict exists $connections $name] || [dict get $connections $name] ne [net_pins $net]} {
+        dict set stale $net 1
+    }
+}
+
+proc destroy_wires {nets} {
+    set count 0
+    foreach net $nets {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr count
+        }
+    }
+    return $count
+}
+
+utl::info FLW 823 "[destroy_wires [dict keys $stale]] of [dict size $stale] changed nets unrouted."
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_route_repair.rpt
+
+# DETAILED ROUTE
+set arguments {}
+append_env_var arguments dbProcessNode -db_process_node 1
+append_env_var arguments OR_SEED -or_seed 1
+append_env_var arguments OR_K -or_k 1
+append_env_var arguments VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var arguments VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+append_env_var arguments DISABLE_VIA_GEN -disable_via_gen 0
+append_env_var arguments REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+append_env_var arguments DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+lappend arguments -output_drc $::env(REPORTS_DIR)/5_4_route_repair_drc.rpt -verbose 1
+
+# An untouched net next to a changed one can lose its pin access (DRT-1231) and stop the router. Its wire is then
+# destroyed as well, and the router starts again.
+for {set attempt 1} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {log_cmd detailed_route {*}$arguments} message]
+    set output [utl::teeStringEnd]
+    if {!$failed} break
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} $output]
+    if {$attempt == 3 || ![llength $pins]} {
+        error $message
+    }
+    set nets {}
+    foreach {line pin} $pins {
+        set iterm [$block findITerm $pin]
+        if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+            lappend nets [$iterm getNet]
+        }
+    }
+    utl::warn FLW 824 "Detailed route stopped on pins without access: [lsort -unique [lmap {line pin} $pins {set pin}]]."
+    destroy_wires [lsort -unique $nets]
+}
+set violations [drt::detailed_route_num_drvs]
+if {$violations > 0} {
+    utl::error FLW 825 "Detailed route left $violations violations."
+}
+if {![design_is_routed]} {
+    utl::error FLW 826 "Design has unrouted nets."
+}
+
+# FILL
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+foreach inst [$block getInsts] {
+    if {![$inst isPlaced]} {
+        utl::error FLW 827 "[$inst getName] is not placed."
+    }
+}
+write_db $::env(RESULTS_DIR)/5_route.odb
+
+extract_corners $::env(RESULTS_DIR)/5_route.spef
+report_figures after
