@@ -11,6 +11,7 @@ all: final
 include flow/flow.mk
 include flow/views.mk
 include tests/cases/negative.mk
+include eco/eco.mk
 
 # MODELS
 model:

@@ -20,7 +20,12 @@ BASE = [
     ("south", "clock_gap", ["rst_n", "clk"]),
 ]
 
-REVISIONS = {"base": BASE}
+# The late I/O change moves the fill bus onto the north half of the west edge. A side edge's row runs from its south
+# end, so the bus is listed in reverse there: its order carries on around the north-west corner, and fill_valid stays
+# the pin nearest that corner. The ECO's own script adds the north_half span to those of flow/pins.tcl.
+ECO = [("west", "north_half", row[2][::-1]) if row[1] == "west_column" else row for row in BASE]
+
+REVISIONS = {"base": BASE, "eco": ECO}
 
 
 def write(revision, path):
@@ -44,7 +49,8 @@ def sides(revision="base"):
 
 if __name__ == "__main__":
     parser = argparse.ArgumentParser()
-    parser.add_argument("--revision", default="base", choices=sorted(REVISIONS))
-    parser.add_argument("--out", type=pathlib.Path, default=pathlib.Path(__file__).with_name("pins_base.tcl"))
+    parser.add_argument("--revision", choices=sorted(REVISIONS), help="write only this revision")
+    parser.add_argument("--out-dir", type=pathlib.Path, default=pathlib.Path(__file__).parent)
     args = parser.parse_args()
-    write(args.revision, args.out)
+    for revision in [args.revision] if args.revision else sorted(REVISIONS):
+        write(revision, args.out_dir / f"pins_{revision}.tcl")

@@ -56,7 +56,11 @@ def main():
     parser.add_argument("--lef-dir", type=pathlib.Path,
                         default=pathlib.Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms/asap7/lef")
     parser.add_argument("--before-scan", action="store_true", help="the database has no scan chains yet")
+    parser.add_argument("--revision", default="base", choices=sorted(pins.REVISIONS), help="pin order to hold the pins to")
+    parser.add_argument("--base-odb", help="routed base database, which an ECO revision keeps its macros and other pins from")
     args = parser.parse_args()
+    if args.revision != "base" and not args.base_odb:
+        parser.error(f"the {args.revision} revision is checked against --base-odb")
 
     db = odb.dbDatabase.create()
     odb.read_db(db, args.odb)
@@ -160,6 +164,29 @@ def main():
     report("blockages", all(covered for *_, covered in gaps),
            ", ".join(f"{l}-{r} {g:.2f} um {'blocked' if c else 'OPEN'}" for l, r, g, c in gaps) or "no narrow gap")
 
+    # ECO STRIP
+    # The ECO lifts the strip and puts the fill bus's port buffers into it.
+    if args.revision == "base":
+        strip = floorplan.strip_box((microns(core.xMin()), microns(core.yMin()), microns(core.xMax()), microns(core.yMax())),
+                                    (microns(die.xMin()), microns(die.yMin()), microns(die.xMax()), microns(die.yMax())))
+        box = [round(value * MICRON) for value in strip]
+        blocked = any(h.xMin() <= box[0] and h.yMin() <= box[1] and h.xMax() >= box[2] and h.yMax() >= box[3] for h in hard)
+        intruders = []
+        for inst in block.getInsts():
+            if not inst.getMaster().isCore() or not inst.isPlaced():
+                continue
+            if inst.getMaster().getName().startswith(("TAPCELL", "FILLER", "DECAP")):
+                continue
+            cell = inst.getBBox()
+            if cell.xMin() < box[2] and box[0] < cell.xMax() and cell.yMin() < box[3] and box[1] < cell.yMax():
+                intruders.append(inst.getName())
+        report("strip", blocked and not intruders,
+               f"{strip[2] - strip[0]:.2f} x {strip[3] - strip[1]:.2f} um at x {strip[0]:.2f}, y {strip[1]:.2f}:"
+               f" {'hard blockage' if blocked else 'NO BLOCKAGE'}, {len(intruders)} cells inside"
+               + (f" ({', '.join(intruders[:3])})" if intruders else ""))
+    else:
+        print("INFO  strip          lifted by the ECO revision")
+
     # BAND DENSITY
     # Read before routing: the band between the macro rows holds the lookup loop and the channel mouths.
     if all(role in placed for role in ("D0", "D3", "T0")):
@@ -178,7 +205,7 @@ def main():
               f" cells at {100 * used / free:.1f}% of it")
 
     # PINS
-    expected = pins.sides("base")
+    expected = pins.sides(args.revision)
     wrong = []
     order = {}
     for term in block.getBTerms():
@@ -198,7 +225,7 @@ def main():
         layer = bpins[0].getBoxes()[0].getTechLayer().getName()
         if layer not in ROUTING_LAYERS:
             wrong.append(f"{name} on {layer}")
-    for edge, span, names in pins.BASE:
+    for edge, span, names in pins.REVISIONS[args.revision]:
         positions = dict((name, along) for along, name in order.get(edge, []))
         if all(name in positions for name in names):
             sequence = [positions[name] for name in names]
@@ -207,6 +234,9 @@ def main():
     missing = set(expected) - {term.getName() for term in block.getBTerms()}
     wrong += [f"{name} in the pin script but not a port" for name in sorted(missing)]
     report("pins", not wrong, "; ".join(wrong[:4]) or f"{len(expected)} ports on their edges, in order")
+
+    if args.revision != "base":
+        check_against_base(block, die, core, args.revision, args.base_odb)
 
     # ROUTING LAYERS
     top = config_value(args.config, "MAX_ROUTING_LAYER")
@@ -239,6 +269,46 @@ def main():
         print(f"floorplan check: {len(misses)} miss(es): {', '.join(sorted(set(misses)))}")
         sys.exit(1)
     print("floorplan check: all pass")
+
+
+# An ECO revision moves only the pins whose row differs from the base's, and no macro.
+def check_against_base(block, die, core, revision, base_path):
+    base_db = odb.dbDatabase.create()
+    odb.read_db(base_db, base_path)
+    base = base_db.getChip().getBlock()
+    base_rows = {(edge, span): names for edge, span, names in pins.BASE}
+    moving = {name: (edge, span) for edge, span, names in pins.REVISIONS[revision]
+              if (edge, span) not in base_rows for name in names}
+
+    def shapes(term):
+        return sorted((box.getTechLayer().getName(), box.xMin(), box.yMin(), box.xMax(), box.yMax())
+                      for bpin in term.getBPins() for box in bpin.getBoxes())
+
+    wrong = []
+    middle = (core.yMin() + core.yMax()) / 2
+    for term in block.getBTerms():
+        name = term.getName()
+        if term.getSigType() in ("POWER", "GROUND"):
+            continue
+        base_term = base.findBTerm(name)
+        if name in moving:
+            edge, span = moving[name]
+            box = term.getBBox()
+            if span == "north_half" and not (box.yMin() >= middle and box.yMax() <= die.yMax()):
+                wrong.append(f"{name} at y {microns(box.yMin()):.3f}, outside the north half")
+        elif base_term is None or shapes(term) != shapes(base_term):
+            wrong.append(f"{name} not where the base has it")
+    report("moved pins", not wrong, "; ".join(wrong[:4])
+           or f"{len(moving)} pins on their new span, every other pin as in the base")
+
+    moved = []
+    for inst in block.getInsts():
+        if not inst.getMaster().isBlock():
+            continue
+        base_inst = base.findInst(inst.getName())
+        if base_inst is None or base_inst.getLocation() != inst.getLocation() or base_inst.getOrient() != inst.getOrient():
+            moved.append(inst.getName())
+    report("macros kept", not moved, "; ".join(moved[:4]) or "every macro where the base has it")
 
 
 def next_scan_inputs(net, seen):
