@@ -289,6 +289,8 @@ foreach number [lsort -integer [dict keys $chains]] {
   lassign [dict get $chains $number] source walk
 
   # Scan input, past an input buffer if the port has one
+  # The RTL leaves scan_in unread, so the flow's port buffering gave it none, and sign-off wants a buffer at every
+  # port. In R10 the hold repair had buffered eight of the nine, and scan_in[5] failed that check.
   set net [[$block findBTerm "scan_in\[$number\]"] getNet]
   set loads [$net getITerms]
   if { [llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]] } {
@@ -298,6 +300,14 @@ foreach number [lsort -integer [dict keys $chains]] {
         set net [$iterm getNet]
       }
     }
+  } else {
+    set buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_R] "scan_in_buffer_$number"]
+    set buffered [odb::dbNet_create $block "scan_in_buffered_$number"]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $buffered
+    $buffer setLocation {*}[port_location $block "scan_in\[$number\]"]
+    $buffer setPlacementStatus PLACED
+    set net $buffered
   }
 
   set wire 0.0

@@ -96,3 +96,12 @@ Each run that decided something has a record in this folder. Slacks are at the s
      - 0
      - 8,474
      - SIGNOFF FAIL, six checks open; DRC, LVS and IR drop (1.5%) pass; clock skew 89.2 ps
+   * - R10
+     - full sign-off, both modes
+     - +2.4
+     - 0
+     - -17.5 at FF
+     - 0
+     - 0
+     - 8,610
+     - SIGNOFF FAIL, 26 checks pass; two hold misses on shift paths and one scan input without a port buffer; skew 66.3 ps

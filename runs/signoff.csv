@@ -4,16 +4,16 @@ wimble_ahc,bench_hit_mrps,400
 wimble_ahc,bench_miss_mrps,28.332
 wimble_ahc,bench_steady_end_ns,58485.6
 wimble_ahc,bench_steady_start_ns,52740.6
-wimble_ahc,cell_area_um2,8473.5
-wimble_ahc,core_area_um2,40843.6
-wimble_ahc,die_area_um2,41745.5
+wimble_ahc,cell_area_um2,8609.97
+wimble_ahc,core_area_um2,40826.3
+wimble_ahc,die_area_um2,41728
 wimble_ahc,excepted_endpoints,320
 wimble_ahc,exceptions,18
-wimble_ahc,hold_slack_ns,-0.020323
+wimble_ahc,hold_slack_ns,-0.017496
 wimble_ahc,max_delays_ns,1.25
 wimble_ahc,period_ns,1.25
-wimble_ahc,power_mw,77.9048
-wimble_ahc,setup_slack_ns,-0.020382
-wimble_ahc,synth_cells,51923
-wimble_ahc,timed_endpoints,45920
-wimble_ahc,wire_length_um,494086
+wimble_ahc,power_mw,79.646
+wimble_ahc,setup_slack_ns,0.002445
+wimble_ahc,synth_cells,52030
+wimble_ahc,timed_endpoints,45916
+wimble_ahc,wire_length_um,505721
