@@ -305,7 +305,7 @@ foreach number [lsort -integer [dict keys $chains]] {
     set buffered [odb::dbNet_create $block "scan_in_buffered_$number"]
     [$buffer findITerm A] connect $net
     [$buffer findITerm Y] connect $buffered
-    $buffer setLocation {*}[port_location $block "scan_in\[$number\]"]
+    $buffer setLocation {*}[[lindex $walk 0 0] getLocation]
     $buffer setPlacementStatus PLACED
     set net $buffered
   }
