@@ -7,16 +7,17 @@ source $::env(WIMBLE_SDC)
 set_propagated_clock [all_clocks]
 
 # EXTRACTION
-# The timer does not see what extract_parasitics leaves in the database, so the result is written as SPEF and read back
-# for each corner. The database copy is then dropped, because the written database would otherwise carry it.
-proc extract_corners {spef} {
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
-    write_spef $spef
+# extract_parasitics rewrites the wires that it measures, and the rewritten routing breaks the design rules (hundreds of
+# thousands of violations in the router after it). Each extraction therefore runs in a session of its own on a written
+# database, and its SPEF is read here for each corner, because the timer does not see the extractor's result directly.
+set extractor [file join [file dirname [file normalize [info script]]] route_extract.tcl]
+
+proc extract_corners {odb spef} {
+    set ::env(EXTRACT_ODB) $odb
+    set ::env(EXTRACT_SPEF) $spef
+    exec $::env(OPENROAD_EXE) -exit -no_init -threads $::env(NUM_CORES) $::extractor >@ stdout 2>@ stderr
     foreach corner $::env(CORNERS) {
         read_spef -corner $corner $spef
-    }
-    foreach net [[ord::get_db_block] getNets] {
-        $net destroyParasitics
     }
 }
 
@@ -42,8 +43,7 @@ proc report_figures {stage} {
     }
 }
 
-define_process_corner -ext_model_index 0 X
-extract_corners $::env(RESULTS_DIR)/5_route_unrepaired.spef
+extract_corners 5_route_unrepaired.odb $::env(RESULTS_DIR)/5_route_unrepaired.spef
 report_figures before
 
 # SNAPSHOT
@@ -187,5 +187,5 @@ foreach inst [$block getInsts] {
 }
 write_db $::env(RESULTS_DIR)/5_route.odb
 
-extract_corners $::env(RESULTS_DIR)/5_route.spef
+extract_corners 5_route.odb $::env(RESULTS_DIR)/5_route.spef
 report_figures after

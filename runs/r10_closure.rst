@@ -54,7 +54,7 @@ The repair stage (``flow/route_repair.tcl``) extracts the routed database at eac
 
 The setup margin left 13.5 ps of its 25 ps after extraction, and the slew and capacitance targets left no miss. Hold at FF still misses at 8 endpoints, by up to 17.5 ps. Sign-off later counted 2 at FF and 1 at TT.
 
-The repair then added 58 hold buffers (97 cells new or resized) and destroyed the wires of 117 changed nets. Its detailed route did not route incrementally. Track assignment ran over every net (267,704 vertical wires), and the first pass stood at 804,158 violations at 30%, with 25 GB, so the stage was stopped and taken out of the chain to the final stage. The database signed off below is the router's, without that repair. The cause is not yet found. The old wires of all nets were still in the database when the router started from the guides of all nets, which would explain the number.
+The repair then added 58 hold buffers (97 cells new or resized) and destroyed the wires of 117 changed nets. Its detailed route did not route incrementally. Track assignment ran over every net (267,704 vertical wires), and the first pass stood at 804,158 violations at 30%, with 25 GB, so the stage was stopped and taken out of the chain to the final stage. The database signed off below is the router's, without that repair. A copy of the stage on R09's database showed the cause afterwards. ``extract_parasitics`` rewrites the wires that it measures, and the router then found the rewritten routing in violation everywhere. The stage now extracts in a session of its own on a written database (``flow/route_extract.tcl``). With that change the same copy stood at 664 violations halfway through the first pass, where the old stage had 804,158, but it had not finished when this record was written, so the stage stays out of the chain.
 
 Clock tree with the extracted parasitics
 ----------------------------------------
