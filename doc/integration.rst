@@ -30,13 +30,13 @@ Hand-off views
      - ``constraints/wimble_ahc_func.sdc`` and ``constraints/wimble_ahc_shift.sdc``, one for each mode
      - In the repository
    * - Liberty
-     - ``wimble_ahc_slow.lib`` and ``wimble_ahc_fast.lib``
-     - The flow's abstract step, no target yet
+     - ``wimble_ahc_slow.lib`` and ``wimble_ahc_fast.lib`` in ``build/views``
+     - ``make views``
    * - LEF
-     - ``wimble_ahc.lef``
-     - The flow's abstract step, no target yet
+     - ``wimble_ahc.lef`` in ``build/views``
+     - ``make views``
 
-Liberty and LEF are written from the final stage's database by the abstract step of OpenROAD-flow-scripts (``generate_abstract``), a timing model for each corner and an abstract LEF. The Makefile has no target for that step yet, so today ``make`` does not build these two views.
+``make views`` writes a timing model for each corner, each in an OpenROAD session with only that corner's libraries loaded, and an abstract LEF, from the final database and its SPEF. The models keep one value per arc and rest on the typical-only SRAM views, so the top should time hold at the block's boundary with some margin, or flat with the block's netlist and SPEF.
 
 - The ``6_final.sdc`` that the flow writes is its own constraint set, which lacks the functional mode's case analysis on ``scan_en``. Integration takes the two mode files instead. Both are in ps and fF and read the ``signoff`` command's SDC procedures for the mean clock arrival.
 - The SRAM masters are the kit's placeholder macros, which have no layout, so they are empty cells in the GDS.
@@ -182,12 +182,33 @@ The next top-level floorplan moves the fill bus to the north half of the west ed
 - The SRAMs and the pins on the other edges stay where they are.
 - At most 3% of the standard-cell instances are added or moved.
 
-The ``fill_`` pins keep their order, so the pin nearest the north-west corner stays nearest it. The ECO changes no logic, and its netlist must be proved equivalent to the frozen RTL. Its pin file is not written yet.
+The ``fill_`` pins keep their order, so the pin nearest the north-west corner stays nearest it. The ECO changes no logic, and its netlist must be proved equivalent to the frozen RTL. Its pin order is the generated file ``flow/pins_eco.tcl``, written by ``flow/pins.py`` beside the base revision's.
 
 Clock tree
 ----------
 
-The ``clk`` insertion delay is at most 350 ps and its skew at most 80 ps at SS, so the top can balance the block with the neighbouring slices. The tree is built from the ``clk`` pin on the south edge and clocks the SRAMs from the register tree. ``apb_pclk`` has its own small tree in the west column. Sign-off also holds each port register within a window around the mean clock arrival, which the port budgets count from.
+The ``clk`` insertion delay is at most 350 ps and its skew at most 80 ps at every corner, so the top can balance the block with the neighbouring slices. Run R10 gave, from the ``clk`` pin to the register and SRAM clock pins with the final parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Mean (ps)
+     - Earliest (ps)
+     - Latest (ps)
+     - Skew (ps)
+   * - SS
+     - 242.3
+     - 208.3
+     - 274.6
+     - 66.3
+   * - FF
+     - 164.3
+     - 137.2
+     - 203.6
+     - 66.4
+
+ The tree is built from the ``clk`` pin on the south edge and clocks the SRAMs from the register tree. ``apb_pclk`` has its own small tree in the west column. Sign-off also holds each port register within a window around the mean clock arrival, which the port budgets count from.
 
 Power
 -----
