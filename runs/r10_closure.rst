@@ -119,6 +119,11 @@ Own checks
 
 ``make -k own-checks negative test_check_floorplan`` ran beside sign-off and passed: scan shift through all nine chains of the final netlist, the four-state check after reset, the clock report with the final parasitics (skew 66.3 ps at SS and 66.4 ps at FF, insertion 274.6 ps and 203.6 ps), SLVT 16.5% of 59,931 cells, and the floorplan check with the strip (0 cells inside). Each negative test failed as it should, the new one on a copy of the placed database without the strip's blockage.
 
+Views
+-----
+
+``make views`` (run with ``-o final``, so that the stale placement stamp did not start the flow again) wrote the hand-off views from the final database in 6 minutes: GDS, netlist, SPEF, SDC, the LEF abstract and a Liberty model for each corner, each corner in a session of its own. The model SDC leaves out the flow's driving cells and its SRAM hold margin.
+
 Before and after
 ----------------
 
