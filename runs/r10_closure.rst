@@ -122,7 +122,7 @@ Own checks
 Views
 -----
 
-``make views`` (run with ``-o final``, so that the stale placement stamp did not start the flow again) wrote the hand-off views from the final database in 6 minutes: GDS, netlist, SPEF, SDC, the LEF abstract and a Liberty model for each corner, each corner in a session of its own. The model SDC leaves out the flow's driving cells and its SRAM hold margin.
+``make views`` (run with ``-o final``, because the scan-stitch change above would otherwise have started the flow again from placement) wrote the hand-off views from the final database in 6 minutes: GDS, netlist, SPEF, SDC, the LEF abstract and a Liberty model for each corner, each corner in a session of its own. The model SDC leaves out the flow's driving cells and its SRAM hold margin.
 
 Before and after
 ----------------
