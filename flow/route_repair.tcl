@@ -166,7 +166,9 @@ for {set attempt 1} {1} {incr attempt} {
         }
     }
     utl::warn FLW 824 "Detailed route stopped on pins without access: [lsort -unique [lmap {line pin} $pins {set pin}]]."
-    destroy_wires [lsort -unique $nets]
+    if {![destroy_wires [lsort -unique $nets]]} {
+        error $message
+    }
 }
 set violations [drt::detailed_route_num_drvs]
 if {$violations > 0} {
