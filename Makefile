@@ -74,11 +74,14 @@ check-vt-share: final
 check-final-floorplan: final
 	python3 scripts/check_floorplan.py --odb $(FLOW_RESULTS)/6_final.odb --synth-netlist $(FLOW_RESULTS)/1_2_yosys.v --config flow/config.mk
 
-# The whole sign-off: signoff on the final database with its figures recorded, then the own checks and their failing
-# cases. The own checks run whatever signoff's verdict, and the target fails if either fails.
+# The whole sign-off: signoff on the final database with its figures recorded and, beside it, the own checks and their
+# failing cases (output in build/checks/own.log, shown when both have ended). The own checks run whatever signoff's
+# verdict, and the target fails if either fails.
 signoff: final
-	signoff run $(SIGNOFF_CONFIG) --record -j 8; status=$$?; \
-	  $(MAKE) --no-print-directory -k own-checks negative test_check_floorplan || status=1; exit $$status
+	@mkdir -p build/checks
+	$(MAKE) --no-print-directory -k own-checks negative test_check_floorplan > build/checks/own.log 2>&1 & own=$$!; \
+	  signoff run $(SIGNOFF_CONFIG) --record -j 10; status=$$?; \
+	  wait $$own || status=1; cat build/checks/own.log; exit $$status
 
 clean:
 	rm -rf build/*

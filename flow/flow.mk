@@ -2,7 +2,7 @@ FLOW_DIR     := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 PROJECT_DIR  := $(abspath $(FLOW_DIR)/..)
 FLOW_BUILD   ?= $(PROJECT_DIR)/build/flow
 FLOW_VERILOG ?= $(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv))
-FLOW_CORES   ?= 8
+FLOW_CORES   ?= 10
 PYTHON       ?= python3
 
 FLOW_RESULTS = $(FLOW_BUILD)/results/asap7/wimble_ahc/base
@@ -28,7 +28,7 @@ CTS_INPUTS       = $(FLOW_STAMPS)/place $(FLOW_DIR)/cts_pre.tcl $(FLOW_DIR)/cts_
 ROUTE_INPUTS     = $(FLOW_STAMPS)/cts $(FLOW_DIR)/grt_pre.tcl $(FLOW_CONFIG):ROUTING
 REPAIR_INPUTS    = $(FLOW_STAMPS)/route $(FLOW_DIR)/route_repair.tcl $(FLOW_DIR)/route_extract.tcl \
                    $(FLOW_CONFIG):REPAIR\ MARGINS
-FINAL_INPUTS     = $(FLOW_STAMPS)/route $(FLOW_DIR)/final_pre.tcl $(FLOW_CONFIG):FINISHING
+FINAL_INPUTS     = $(FLOW_STAMPS)/repair $(FLOW_DIR)/final_pre.tcl $(FLOW_CONFIG):FINISHING
 
 # A stage runs again only when the digest of its inputs' content differs from its stamp, or its result is gone.
 # $(1) stage, $(2) inputs, $(3) result, $(4) commands
@@ -65,16 +65,15 @@ cts: place
 route: cts
 	$(call flow_stage,route,$(ROUTE_INPUTS),$(FLOW_RESULTS)/5_route.odb,$(ORFS) do-route)
 
-# The repair starts from the router's result each time and writes 5_route.odb again, with its parasitics. It is not
-# yet ahead of the final stage: in run R10 its detailed route took up every net again and stood at 804,158
-# violations after a third of the first pass, so it was stopped.
+# The repair starts from the router's result each time and writes 5_route.odb again, with its parasitics. It repairs
+# what the extracted parasitics show, and routes again only the nets that it changed.
 repair: route
 	$(call flow_stage,repair,$(REPAIR_INPUTS),$(FLOW_RESULTS)/5_route.spef,\
 		rm -f $(FLOW_RESULTS)/5_route.spef && \
 		cp $(FLOW_RESULTS)/5_3_fillcell.odb $(FLOW_RESULTS)/5_route_unrepaired.odb && \
 		$(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/route_repair.tcl RUN_LOG_NAME_STEM=5_4_route_repair)
 
-final: route
+final: repair
 	$(call flow_stage,final,$(FINAL_INPUTS),$(FLOW_RESULTS)/6_final.gds,$(ORFS) do-finish do-gds)
 
 clean_flow:

@@ -22,6 +22,7 @@ proc extract_corners {odb spef} {
 }
 
 proc report_figures {stage} {
+    set misses 0
     foreach corner $::env(CORNERS) {
         set setup_ends [llength [find_timing_paths -path_delay max -scenes $corner -group_path_count 1000000 -slack_max 0]]
         set hold_ends [llength [find_timing_paths -path_delay min -scenes $corner -group_path_count 1000000 -slack_max 0]]
@@ -40,11 +41,13 @@ proc report_figures {stage} {
         utl::info FLW 821 [format "%s, %s: setup %.1f ps at %d endpoints, hold %.1f ps at %d, slew %d, capacitance %d, fanout %d" \
             $stage $corner [sta::worst_slack -scene $corner -max] $setup_ends \
             [sta::worst_slack -scene $corner -min] $hold_ends {*}[dict values $counts]]
+        incr misses [tcl::mathop::+ {*}[dict values $counts]]
     }
+    return $misses
 }
 
 extract_corners 5_route_unrepaired.odb $::env(RESULTS_DIR)/5_route_unrepaired.spef
-report_figures before
+set ::design_misses [report_figures before]
 
 # SNAPSHOT
 remove_fillers
@@ -74,11 +77,19 @@ foreach net [$block getNets] {
 global_route -start_incremental
 est::set_parasitics_src placement
 
-repair_design_helper
+# The design repair runs only where the extracted parasitics break a limit. Its 20% slew and capacitance margins were
+# set for the step from global-route estimates to extraction; on R10 they made it add 36 buffers on nets that broke no
+# limit once extracted.
+if {$::design_misses > 0} {
+    repair_design_helper
+} else {
+    utl::info FLW 828 "No slew, capacitance or fanout miss with extracted parasitics: design repair skipped."
+}
 
 # Paths are timed on extracted parasitics here, so the hold margin only has to cover the nets that are routed again,
 # as after global route. On R09 the flow's 10 ps took 1250 endpoints into the repair and added 1231 buffers, where
-# 5 ps took 204 and added 185.
+# 5 ps took 204 and added 185. Setup keeps the flow's margin, since sign-off's setup figure at SS was 11.1 ps under
+# this stage's in R10 (+2.4 against +13.5 ps).
 set ::env(HOLD_SLACK_MARGIN) 5
 repair_timing_helper
 
@@ -136,43 +147,63 @@ utl::info FLW 823 "[destroy_wires [dict keys $stale]] of [dict size $stale] chan
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_route_repair.rpt
 
 # DETAILED ROUTE
-set arguments {}
-append_env_var arguments dbProcessNode -db_process_node 1
-append_env_var arguments OR_SEED -or_seed 1
-append_env_var arguments OR_K -or_k 1
-append_env_var arguments VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-append_env_var arguments VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-append_env_var arguments DISABLE_VIA_GEN -disable_via_gen 0
-append_env_var arguments REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
-append_env_var arguments DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-lappend arguments -output_drc $::env(REPORTS_DIR)/5_4_route_repair_drc.rpt -verbose 1
+# With no net changed, the routed database stands as it is and the router does not run.
+if {[dict size $stale] > 0} {
+    set arguments {}
+    append_env_var arguments dbProcessNode -db_process_node 1
+    append_env_var arguments OR_SEED -or_seed 1
+    append_env_var arguments OR_K -or_k 1
+    append_env_var arguments VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+    append_env_var arguments VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+    append_env_var arguments DISABLE_VIA_GEN -disable_via_gen 0
+    append_env_var arguments REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+    append_env_var arguments DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+    lappend arguments -output_drc $::env(REPORTS_DIR)/5_4_route_repair_drc.rpt -verbose 1
 
-# An untouched net next to a changed one can lose its pin access (DRT-1231) and stop the router. Its wire is then
-# destroyed as well, and the router starts again.
-for {set attempt 1} {1} {incr attempt} {
-    utl::teeStringBegin
-    set failed [catch {log_cmd detailed_route {*}$arguments} message]
-    set output [utl::teeStringEnd]
-    if {!$failed} break
-    set pins [regexp -all -inline {Pin (\S+) does not have access point} $output]
-    if {$attempt == 3 || ![llength $pins]} {
-        error $message
-    }
-    set nets {}
-    foreach {line pin} $pins {
-        set iterm [$block findITerm $pin]
-        if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
-            lappend nets [$iterm getNet]
+    # An untouched net next to a changed one can lose its pin access (DRT-1231); the router reports it and stops
+    # at the end of its pass. The wires of those nets are destroyed as well and the router runs again. If that fails
+    # too, or the pins are not found, every signal wire outside the clock nets is destroyed and routed again from its
+    # global route.
+    for {set attempt 1} {1} {incr attempt} {
+        utl::teeStringBegin
+        set failed [catch {log_cmd detailed_route {*}$arguments} message]
+        set output [utl::teeStringEnd]
+        if {!$failed} break
+        append output \n $message
+        set pins [lsort -unique [lmap {line pin} [regexp -all -inline {Pin (\S+) does not have access point} $output] {
+            set pin
+        }]]
+        if {$attempt == 3 || ![llength $pins]} {
+            error $message
         }
+        utl::warn FLW 824 "Detailed route attempt $attempt stopped on pins without access: $pins."
+        set nets {}
+        if {$attempt == 1} {
+            foreach pin $pins {
+                # The router prints the name as the database holds it, brackets escaped.
+                set iterm [$block findITerm $pin]
+                if {$iterm eq "NULL"} {
+                    set iterm [$block findITerm [string map {\\ {}} $pin]]
+                }
+                if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+                    lappend nets [$iterm getNet]
+                }
+            }
+        }
+        if {![llength $nets]} {
+            set nets [lmap net [$block getNets] {
+                if {[$net isSpecial] || [$net getSigType] eq "CLOCK"} continue
+                set net
+            }]
+        }
+        utl::info FLW 829 "[destroy_wires [lsort -unique $nets]] more nets unrouted for attempt [expr {$attempt + 1}]."
     }
-    utl::warn FLW 824 "Detailed route stopped on pins without access: [lsort -unique [lmap {line pin} $pins {set pin}]]."
-    if {![destroy_wires [lsort -unique $nets]]} {
-        error $message
+    set violations [drt::detailed_route_num_drvs]
+    if {$violations > 0} {
+        utl::error FLW 825 "Detailed route left $violations violations."
     }
-}
-set violations [drt::detailed_route_num_drvs]
-if {$violations > 0} {
-    utl::error FLW 825 "Detailed route left $violations violations."
+} else {
+    utl::info FLW 830 "No net changed: detailed route skipped."
 }
 if {![design_is_routed]} {
     utl::error FLW 826 "Design has unrouted nets."
