@@ -36,12 +36,13 @@ $(ECO_RESULTS)/eco_1_pins.odb: $(ECO_RESULTS)/eco_0_base.odb $(ECO_DIR)/pins.tcl
 	$(ECO_ENV) ECO_INPUT=eco_0_base.odb ECO_OUTPUT=eco_1_pins.odb \
 	  $(ECO_ORFS) run RUN_SCRIPT=$(ECO_DIR)/pins.tcl RUN_LOG_NAME_STEM=eco_1_pins
 
-$(ECO_RESULTS)/5_route_unrepaired.odb: $(ECO_RESULTS)/eco_1_pins.odb $(ECO_DIR)/route.tcl
+$(ECO_RESULTS)/5_route_unrepaired.odb: $(ECO_RESULTS)/eco_1_pins.odb $(ECO_DIR)/route.tcl $(FLOW_DIR)/route_retry.tcl
 	$(ECO_ENV) ECO_INPUT=eco_1_pins.odb ECO_OUTPUT=5_route_unrepaired.odb ECO_STEM=eco_2_route \
 	  $(ECO_ROUTE_PREFIX) $(ECO_ORFS) run RUN_SCRIPT=$(ECO_DIR)/route.tcl RUN_LOG_NAME_STEM=eco_2_route
 
 # Timing and electrical repair with extracted parasitics, incremental routing and fill, as the base flow does it
-$(ECO_RESULTS)/5_route.odb: $(ECO_RESULTS)/5_route_unrepaired.odb $(FLOW_DIR)/route_repair.tcl
+$(ECO_RESULTS)/5_route.odb: $(ECO_RESULTS)/5_route_unrepaired.odb $(FLOW_DIR)/route_repair.tcl $(FLOW_DIR)/route_retry.tcl \
+                            $(FLOW_DIR)/route_extract.tcl
 	$(ECO_ROUTE_PREFIX) $(ECO_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/route_repair.tcl RUN_LOG_NAME_STEM=eco_3_route_repair
 
 $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/5_route.odb $(FLOW_DIR)/final_pre.tcl

@@ -8,33 +8,11 @@ remove_fillers
 
 # DETAILED ROUTE
 # Nets that have wires keep them unless a violation lies on them, so the router works on the nets that the ECO
-# unrouted and their neighbours. A pin that still loses its access stops the router. Its net is then unrouted as
-# well, and the router starts again.
+# unrouted and their neighbours. A pin that loses its access (DRT-1231) is handled by the flow's retry, which stops
+# on a clock pin, since the tree is frozen.
+source [file join [file dirname [file normalize [info script]]] .. flow route_retry.tcl]
 set arguments [list -output_drc $::env(REPORTS_DIR)/$::env(ECO_STEM)_drc.rpt -droute_end_iter 64 -verbose 1]
-for {set attempt 1} {1} {incr attempt} {
-    utl::teeStringBegin
-    set failed [catch {detailed_route {*}$arguments} message]
-    set output [utl::teeStringEnd]
-    if {!$failed} break
-    set pins [lsort -unique [regexp -all -inline {Pin (\S+) does not have access point} $output]]
-    if {$attempt == 3 || ![llength $pins]} {
-        error $message
-    }
-    foreach {line pin} $pins {
-        set iterm [$block findITerm $pin]
-        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-            error "$message (pin $pin not found)"
-        }
-        set net [$iterm getNet]
-        if {[$net getSigType] eq "CLOCK"} {
-            utl::error FLW 923 "Clock pin $pin lost its access, and the clock tree is frozen."
-        }
-        utl::warn FLW 924 "Pin $pin lost its access; net [$net getName] is routed again."
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-    }
-}
+detailed_route_with_retry $arguments 1
 check_clock_tree "detailed route"
 if {[drt::detailed_route_num_drvs] > 0} {
     utl::error FLW 922 "Detailed route left [drt::detailed_route_num_drvs] violations."

@@ -11,6 +11,7 @@ set_propagated_clock [all_clocks]
 # thousands of violations in the router after it). Each extraction therefore runs in a session of its own on a written
 # database, and its SPEF is read here for each corner, because the timer does not see the extractor's result directly.
 set extractor [file join [file dirname [file normalize [info script]]] route_extract.tcl]
+source [file join [file dirname [file normalize [info script]]] route_retry.tcl]
 
 proc extract_corners {odb spef} {
     set ::env(EXTRACT_ODB) $odb
@@ -132,17 +133,6 @@ foreach net [$block getNets] {
     }
 }
 
-proc destroy_wires {nets} {
-    set count 0
-    foreach net $nets {
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-            incr count
-        }
-    }
-    return $count
-}
-
 utl::info FLW 823 "[destroy_wires [dict keys $stale]] of [dict size $stale] changed nets unrouted."
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_route_repair.rpt
 
@@ -160,44 +150,8 @@ if {[dict size $stale] > 0} {
     append_env_var arguments DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
     lappend arguments -output_drc $::env(REPORTS_DIR)/5_4_route_repair_drc.rpt -verbose 1
 
-    # An untouched net next to a changed one can lose its pin access (DRT-1231); the router reports it and stops
-    # at the end of its pass. The wires of those nets are destroyed as well and the router runs again. If that fails
-    # too, or the pins are not found, every signal wire outside the clock nets is destroyed and routed again from its
-    # global route.
-    for {set attempt 1} {1} {incr attempt} {
-        utl::teeStringBegin
-        set failed [catch {log_cmd detailed_route {*}$arguments} message]
-        set output [utl::teeStringEnd]
-        if {!$failed} break
-        append output \n $message
-        set pins [lsort -unique [lmap {line pin} [regexp -all -inline {Pin (\S+) does not have access point} $output] {
-            set pin
-        }]]
-        if {$attempt == 3 || ![llength $pins]} {
-            error $message
-        }
-        utl::warn FLW 824 "Detailed route attempt $attempt stopped on pins without access: $pins."
-        set nets {}
-        if {$attempt == 1} {
-            foreach pin $pins {
-                # The router prints the name as the database holds it, brackets escaped.
-                set iterm [$block findITerm $pin]
-                if {$iterm eq "NULL"} {
-                    set iterm [$block findITerm [string map {\\ {}} $pin]]
-                }
-                if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
-                    lappend nets [$iterm getNet]
-                }
-            }
-        }
-        if {![llength $nets]} {
-            set nets [lmap net [$block getNets] {
-                if {[$net isSpecial] || [$net getSigType] eq "CLOCK"} continue
-                set net
-            }]
-        }
-        utl::info FLW 829 "[destroy_wires [lsort -unique $nets]] more nets unrouted for attempt [expr {$attempt + 1}]."
-    }
+    # An untouched pin can lose its access (DRT-1231); route_retry.tcl then unroutes more nets and routes again.
+    detailed_route_with_retry $arguments 0
     set violations [drt::detailed_route_num_drvs]
     if {$violations > 0} {
         utl::error FLW 825 "Detailed route left $violations violations."
