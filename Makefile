@@ -74,14 +74,17 @@ check-vt-share: final
 check-final-floorplan: final
 	python3 scripts/check_floorplan.py --odb $(FLOW_RESULTS)/6_final.odb --synth-netlist $(FLOW_RESULTS)/1_2_yosys.v --config flow/config.mk
 
-# The whole sign-off: signoff on the final database with its figures recorded and, beside it, the own checks and their
-# failing cases (output in build/checks/own.log, shown when both have ended). The own checks run whatever signoff's
-# verdict, and the target fails if either fails.
+# The whole sign-off of both revisions. The base's signoff runs beside its own checks and their failing cases, and
+# beside the ECO, which starts from the base's final database and then runs its own signoff and checks. Their output
+# goes to build/checks/own.log and build/checks/eco.log, shown when all have ended. Each part runs whatever the
+# others' verdicts, and the target fails if any fails.
 signoff: final
 	@mkdir -p build/checks
 	$(MAKE) --no-print-directory -k own-checks negative test_check_floorplan > build/checks/own.log 2>&1 & own=$$!; \
-	  signoff run $(SIGNOFF_CONFIG) --record -j 10; status=$$?; \
-	  wait $$own || status=1; cat build/checks/own.log; exit $$status
+	  $(MAKE) --no-print-directory eco-signoff > build/checks/eco.log 2>&1 & eco=$$!; \
+	  signoff run $(SIGNOFF_CONFIG) --record -j 6; status=$$?; \
+	  wait $$own || status=1; cat build/checks/own.log; \
+	  wait $$eco || status=1; cat build/checks/eco.log; exit $$status
 
 clean:
 	rm -rf build/*

@@ -21,7 +21,7 @@ ECO_ORFS = $(ORFS) FLOW_VARIANT=eco
 ECO_ENV  = ECO_SDC=$(ECO_SDC) ECO_STRIP_WIDTH=$(ECO_STRIP_WIDTH) ECO_FILL_MARGIN=$(ECO_FILL_MARGIN) \
            ECO_PORT_BUFFER=$(ECO_PORT_BUFFER)
 
-.PHONY: eco eco-checks eco-touched eco-floorplan eco-negative eco-signoff clean_eco
+.PHONY: eco eco-checks eco-touched eco-floorplan eco-clocks eco-negative eco-signoff clean_eco
 
 eco: $(ECO_RESULTS)/6_final.gds
 
@@ -51,7 +51,7 @@ $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/5_route.odb $(FLOW_DIR)/final_pre.tcl
 
 # OWN CHECKS
 # Each fails on a miss, and make -k runs the other one as well.
-eco-checks: eco-touched eco-floorplan
+eco-checks: eco-touched eco-floorplan eco-clocks
 
 eco-touched: eco
 	$(ECO_PROJECT)/scripts/touched_instances.py --base $(ECO_BASE) --eco $(ECO_RESULTS)/6_final.odb
@@ -60,6 +60,13 @@ eco-floorplan: eco
 	$(ECO_PROJECT)/scripts/check_floorplan.py --odb $(ECO_RESULTS)/6_final.odb --synth-netlist $(FLOW_RESULTS)/1_2_yosys.v \
 	  --config $(FLOW_DIR)/config.mk --revision eco --base-odb $(ECO_BASE)
 
+# Insertion and skew at every corner with the ECO's extracted parasitics, macro clock pins included, as in the base.
+eco-clocks: eco flow_vars
+	test -f $(FLOW_VARS) && test -f $(ECO_RESULTS)/6_final.spef
+	. $(FLOW_VARS) && ODB_FILE=$(ECO_RESULTS)/6_final.odb SDC_FILE=$(ECO_RESULTS)/6_final.sdc \
+	  SLOW_SPEF_FILE=$(ECO_RESULTS)/6_final.spef FAST_SPEF_FILE=$(ECO_RESULTS)/6_final.spef \
+	  CLOCK_REPORT_CLOCKS="clk apb_pclk" openroad -exit -no_init -threads 4 $(ECO_PROJECT)/scripts/clock_report.tcl
+
 eco-negative: eco
 	$(ECO_PROJECT)/tests/cases/eco_touched/run.sh $(ECO_BASE) $(ECO_CHECKS)/touched_negative
 	$(ECO_PROJECT)/tests/cases/eco_floorplan/run.sh $(ECO_RESULTS)/6_final.odb $(FLOW_RESULTS)/1_2_yosys.v $(ECO_BASE) \
@@ -67,7 +74,7 @@ eco-negative: eco
 
 # SIGN-OFF
 eco-signoff: eco
-	signoff run $(ECO_CONFIG) --record -j 8; status=$$?; \
+	signoff run $(ECO_CONFIG) --record -j 6; status=$$?; \
 	  $(MAKE) --no-print-directory -k eco-checks eco-negative || status=1; exit $$status
 
 clean_eco:
