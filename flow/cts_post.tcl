@@ -107,58 +107,64 @@ proc gated_arrivals {} {
     return [list $target $gaps]
 }
 
+# A buffer goes ahead of a gate's clock pin, or ahead of the buffer already there.
+proc delay_buffer {pin master name} {
+    set block [ord::get_db_block]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    set net [odb::dbNet_create $block [string map {clkbuf clknet} $name]]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect [$pin getNet]
+    [$buffer findITerm Y] connect $net
+    $pin disconnect
+    $pin connect $net
+    $buffer setLocation {*}[[$pin getInst] getLocation]
+    $buffer setPlacementStatus PLACED
+    return $buffer
+}
+
+# Delaying a gate takes load off the net above it, so that its neighbours on that net arrive earlier: in R11, 68 gates
+# that were 4 to 8 ps early became 8 to 17 ps early once 141 others were delayed. The step therefore runs in rounds
+# (on R11's placed database: 143, 68 and 22 gates in three rounds, which left 7 early by more than 8 ps, at most 12.5).
+# Each round measures again; a gate newly early gets a buffer in the threshold voltage that closes the gaps best,
+# tried in turn, and a gate still early with one buffer gets a second, the slowest, ahead of it.
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-lassign [gated_arrivals] target gaps
 set delayed [dict create]
-dict for {gate gap} $gaps {
-    if {$gap <= $early_limit} continue
-    set clock_pin [$gate findITerm CLK]
-    set input [$clock_pin getNet]
-    lassign [$gate getLocation] x y
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $delay_masters 0]] "clkbuf_gate_[dict size $delayed]"]
-    set net [odb::dbNet_create $block "clknet_gate_[dict size $delayed]"]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect $input
-    [$buffer findITerm Y] connect $net
-    $clock_pin disconnect
-    $clock_pin connect $net
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    dict set delayed $gate [list $buffer $gap]
-}
-set trials [dict create]
-foreach master $delay_masters {
-    dict for {gate entry} $delayed {
-        [lindex $entry 0] swapMaster [[ord::get_db] findMaster $master]
-    }
-    estimate_parasitics -placement
-    dict set trials $master [lindex [gated_arrivals] 1]
-}
-dict for {gate entry} $delayed {
-    set best [lindex [lsort -real -index 1 [lmap master $delay_masters {
-        list $master [expr {abs([dict get $trials $master $gate])}]
-    }]] 0 0]
-    [lindex $entry 0] swapMaster [[ord::get_db] findMaster $best]
-}
-# A gate still early with the slowest buffer gets a second one ahead of it.
-estimate_parasitics -placement
-lassign [gated_arrivals] target gaps
 set chained 0
-dict for {gate entry} $delayed {
-    if {[dict get $gaps $gate] <= $early_limit} continue
-    set first [lindex $entry 0]
-    set net [odb::dbNet_create $block "clknet_gate_${chained}_chain"]
-    $net setSigType CLOCK
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $delay_masters end]] "clkbuf_gate_${chained}_chain"]
-    [$buffer findITerm A] connect [[$first findITerm A] getNet]
-    [$buffer findITerm Y] connect $net
-    [$first findITerm A] disconnect
-    [$first findITerm A] connect $net
-    lassign [$first getLocation] x y
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    incr chained
+for {set round 1} {$round <= 4} {incr round} {
+    estimate_parasitics -placement
+    lassign [gated_arrivals] target gaps
+    set added [dict create]
+    set round_chained 0
+    dict for {gate gap} $gaps {
+        if {$gap <= $early_limit} continue
+        if {![dict exists $delayed $gate]} {
+            set buffer [delay_buffer [$gate findITerm CLK] [lindex $delay_masters 0] "clkbuf_gate_[dict size $delayed]"]
+            dict set delayed $gate [list $buffer]
+            dict set added $gate $buffer
+        } elseif {[llength [dict get $delayed $gate]] == 1} {
+            set first [lindex [dict get $delayed $gate] 0]
+            dict lappend delayed $gate [delay_buffer [$first findITerm A] [lindex $delay_masters end] "clkbuf_gate_${chained}_chain"]
+            incr chained
+            incr round_chained
+        }
+    }
+    utl::info FLW 817 "Round $round: [dict size $added] gates delayed, $round_chained by a second buffer."
+    if {![dict size $added] && !$round_chained} break
+    if {![dict size $added]} continue
+    set trials [dict create]
+    foreach master $delay_masters {
+        dict for {gate buffer} $added {
+            $buffer swapMaster [[ord::get_db] findMaster $master]
+        }
+        estimate_parasitics -placement
+        dict set trials $master [lindex [gated_arrivals] 1]
+    }
+    dict for {gate buffer} $added {
+        set best [lindex [lsort -real -index 1 [lmap master $delay_masters {
+            list $master [expr {abs([dict get $trials $master $gate])}]
+        }]] 0 0]
+        $buffer swapMaster [[ord::get_db] findMaster $best]
+    }
 }
 
 estimate_parasitics -placement
