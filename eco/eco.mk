@@ -17,7 +17,9 @@ ECO_PORT_BUFFER ?= BUFx4_ASAP7_75t_L
 # with flock.
 ECO_ROUTE_PREFIX ?=
 
-ECO_ORFS = $(ORFS) FLOW_VARIANT=eco
+# The ECO runs beside the base's sign-off, so it takes fewer threads than the base flow.
+ECO_CORES ?= 8
+ECO_ORFS = $(ORFS) FLOW_VARIANT=eco NUM_CORES=$(ECO_CORES)
 ECO_ENV  = ECO_SDC=$(ECO_SDC) ECO_STRIP_WIDTH=$(ECO_STRIP_WIDTH) ECO_FILL_MARGIN=$(ECO_FILL_MARGIN) \
            ECO_PORT_BUFFER=$(ECO_PORT_BUFFER)
 
@@ -74,7 +76,7 @@ eco-negative: eco
 
 # SIGN-OFF
 eco-signoff: eco
-	signoff run $(ECO_CONFIG) --record -j 6; status=$$?; \
+	signoff run $(ECO_CONFIG) --record -j 10; status=$$?; \
 	  $(MAKE) --no-print-directory -k eco-checks eco-negative || status=1; exit $$status
 
 clean_eco:

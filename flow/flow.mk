@@ -2,7 +2,7 @@ FLOW_DIR     := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 PROJECT_DIR  := $(abspath $(FLOW_DIR)/..)
 FLOW_BUILD   ?= $(PROJECT_DIR)/build/flow
 FLOW_VERILOG ?= $(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv))
-FLOW_CORES   ?= 10
+FLOW_CORES   ?= 14
 PYTHON       ?= python3
 
 FLOW_RESULTS = $(FLOW_BUILD)/results/asap7/wimble_ahc/base
