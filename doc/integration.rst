@@ -6,7 +6,7 @@ Wimble-AHC is the address-handle cache of one datagram send slice, and the NIC c
 Hand-off views
 --------------
 
-``make`` runs the flow through ``make final``, which leaves the base revision's views in ``build/flow/results/asap7/wimble_ahc/base``.
+``make`` runs the flow through ``make final``, which leaves the base revision's views in ``build/flow/results/asap7/wimble_ahc/base``. ``make eco`` makes the second revision from the base's final database and leaves its views in ``build/flow/results/asap7/wimble_ahc/eco``. ``make views`` collects both, with the timing models and the abstract, in ``build/views/base`` and ``build/views/eco``.
 
 .. list-table::
    :header-rows: 1
@@ -30,13 +30,13 @@ Hand-off views
      - ``constraints/wimble_ahc_func.sdc`` and ``constraints/wimble_ahc_shift.sdc``, one for each mode
      - In the repository
    * - Liberty
-     - ``wimble_ahc_slow.lib`` and ``wimble_ahc_fast.lib`` in ``build/views``
+     - ``wimble_ahc_slow.lib`` and ``wimble_ahc_fast.lib`` in ``build/views/base`` and ``build/views/eco``
      - ``make views``
    * - LEF
-     - ``wimble_ahc.lef`` in ``build/views``
+     - ``wimble_ahc.lef`` in ``build/views/base`` and ``build/views/eco``
      - ``make views``
 
-``make views`` writes a timing model for each corner, each in an OpenROAD session with only that corner's libraries loaded, and an abstract LEF, from the final database and its SPEF. The models keep one value per arc and rest on the typical-only SRAM views, so the top should time hold at the block's boundary with some margin, or flat with the block's netlist and SPEF.
+``make views`` writes, for each revision, a timing model for each corner, each in an OpenROAD session with only that corner's libraries loaded, and an abstract LEF, from the revision's final database and its SPEF, and copies its GDS, netlist, SPEF and SDC beside them. The models keep one value per arc and rest on the typical-only SRAM views, so the top should time hold at the block's boundary with some margin, or flat with the block's netlist and SPEF.
 
 - The ``6_final.sdc`` that the flow writes is its own constraint set, which lacks the functional mode's case analysis on ``scan_en``. Integration takes the two mode files instead. Both are in ps and fF and read the ``signoff`` command's SDC procedures for the mean clock arrival.
 - The SRAM masters are the kit's placeholder macros, which have no layout, so they are empty cells in the GDS.
