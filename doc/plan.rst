@@ -574,11 +574,11 @@ Repair margins
 The flow repairs with estimated parasitics until global route, and sign-off times the extracted ones. The margins cover what that step cost in run R09.
 
 - Setup. R09 lost 20.9 ps between the last repair (+0.5 ps at global route) and sign-off (-20.4 ps), so every repair from the floorplan on works to 25 ps.
-- Hold at the SRAM inputs. The SRAM write data lost 25.3 ps between global route (+5.0 ps) and sign-off (-20.3 ps at FF), more than any register input, because the write-data nets cross the macros. The flow's SDC gives the SRAM clock pins 33 ps of hold uncertainty, 25 ps above the rest, and the other endpoints keep the flow's 10 ps after the tree and 5 ps after global route.
+- Hold at the SRAM inputs. The SRAM write data lost 25.3 ps between global route (+5.0 ps) and sign-off (-20.3 ps at FF), more than any register input, because the write-data nets cross the macros. The flow's SDC gives the SRAM clock pins 33 ps of hold uncertainty, 25 ps above the rest, and the other endpoints keep the flow's 10 ps after the tree and 5 ps after global route. An uncertainty set on a pin replaces the clock's for that pin, so the SDC sets the setup uncertainty of those pins again (35 ps, as the clock's).
 - Slew and capacitance. Nine slew misses with global-route parasitics became 159 with extracted ones, so the repairs aim 20% under the library limits (256 ps against 320 ps at SS).
 - Whatever extraction still takes is repaired on the routed database with extracted parasitics, with incremental routing of the touched nets (the repair stage, ahead of the final stage). There the parasitics are the extracted ones, so the stage keeps only the margins that cover its own changes and sign-off's difference:
 
-  - setup keeps 25 ps, since sign-off's setup at SS stood 11.1 ps under the stage's own figure on R10's database (+2.4 against +13.5 ps);
+  - setup keeps 25 ps for the nets that are routed again. On R10's database sign-off's setup at SS stood 11.1 ps under the stage's own figure (+2.4 against +13.5 ps). The cause was the flow's SDC: the extra hold uncertainty on the SRAM clock pins replaced the clock's uncertainty there, setup included, so the flow timed the SRAM inputs 35 ps too kindly. The SDC now sets both at those pins;
   - hold works to 5 ps, as after global route, since only the nets that are routed again carry estimates;
   - the design repair runs only when the extracted parasitics break a slew, capacitance or fanout limit. On R10's database its 20% margins, set for the step from estimates to extraction, added 36 buffers on nets that broke no limit once extracted;
   - with no cell changed, the routed database stands and the router does not run. Otherwise the wires of the changed nets are destroyed and the router runs on the whole design, keeping the other wires. An untouched pin next to a change can lose its access (DRT-1231); its net is then unrouted too and the router runs again, and if that fails as well, every signal net outside the clock tree is routed again from its global route.

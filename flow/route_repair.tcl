@@ -89,8 +89,9 @@ if {$::design_misses > 0} {
 
 # Paths are timed on extracted parasitics here, so the hold margin only has to cover the nets that are routed again,
 # as after global route. On R09 the flow's 10 ps took 1250 endpoints into the repair and added 1231 buffers, where
-# 5 ps took 204 and added 185. Setup keeps the flow's margin, since sign-off's setup figure at SS was 11.1 ps under
-# this stage's in R10 (+2.4 against +13.5 ps).
+# 5 ps took 204 and added 185. Setup keeps the flow's margin for the nets that are routed again. (In R10 sign-off's
+# setup at SS stood 11.1 ps under this stage's figure, +2.4 against +13.5 ps; the cause was the flow's SDC, which left
+# the SRAM clock pins without setup uncertainty, and is mended there.)
 set ::env(HOLD_SLACK_MARGIN) 5
 repair_timing_helper
 
