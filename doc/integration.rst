@@ -187,7 +187,7 @@ The ``fill_`` pins keep their order, so the pin nearest the north-west corner st
 Clock tree
 ----------
 
-The ``clk`` insertion delay is at most 350 ps and its skew at most 80 ps at every corner, so the top can balance the block with the neighbouring slices. Run R10 gave, from the ``clk`` pin to the register and SRAM clock pins with the final parasitics:
+The ``clk`` insertion delay is at most 350 ps and its skew at most 80 ps at every corner, so the top can balance the block with the neighbouring slices. Run R11 gave for the base revision, from the ``clk`` pin to the register and SRAM clock pins with the final parasitics:
 
 .. list-table::
    :header-rows: 1
@@ -198,17 +198,19 @@ The ``clk`` insertion delay is at most 350 ps and its skew at most 80 ps at ever
      - Latest (ps)
      - Skew (ps)
    * - SS
-     - 242.3
-     - 208.3
-     - 274.6
-     - 66.3
+     - 238.6
+     - 204.6
+     - 273.3
+     - 68.7
    * - FF
-     - 164.3
-     - 137.2
-     - 203.6
-     - 66.4
+     - 162.5
+     - 135.5
+     - 202.1
+     - 66.6
 
- The tree is built from the ``clk`` pin on the south edge and clocks the SRAMs from the register tree. ``apb_pclk`` has its own small tree in the west column. Sign-off also holds each port register within a window around the mean clock arrival, which the port budgets count from.
+The ECO freezes the tree, so the second revision's figures are expected to stay within a few ps of these; no routed ECO database has been measured yet.
+
+The tree is built from the ``clk`` pin on the south edge and clocks the SRAMs from the register tree. ``apb_pclk`` has its own small tree in the west column. Sign-off also holds each port register within a window around the mean clock arrival, which the port budgets count from.
 
 Power
 -----

@@ -105,3 +105,21 @@ Each run that decided something has a record in this folder. Slacks are at the s
      - 0
      - 8,610
      - SIGNOFF FAIL, 26 checks pass; two hold misses on shift paths and one scan input without a port buffer; skew 66.3 ps
+   * - R11
+     - one ``make signoff`` from an empty build, both modes
+     - +14.0
+     - 0
+     - +4.9
+     - 0
+     - 0
+     - 8,610
+     - SIGNOFF FAIL only on three pending rows with nothing left under them; every measured check passed; skew 68.7 ps; 4 h 34 min
+   * - R11b
+     - ``make signoff`` again on R11's build, pending rows removed
+     - +14.0
+     - 0
+     - +4.9
+     - 0
+     - 0
+     - 8,610
+     - @R11B@
