@@ -208,7 +208,7 @@ The ``clk`` insertion delay is at most 350 ps and its skew at most 80 ps at ever
      - 202.1
      - 66.6
 
-The ECO freezes the tree, so the second revision's figures are expected to stay within a few ps of these; no routed ECO database has been measured yet.
+The ECO freezes the tree. The second revision's figures come from the clock report on its routed database (``make eco-clocks``), which no run has made yet.
 
 The tree is built from the ``clk`` pin on the south edge and clocks the SRAMs from the register tree. ``apb_pclk`` has its own small tree in the west column. Sign-off also holds each port register within a window around the mean clock arrival, which the port budgets count from.
 
