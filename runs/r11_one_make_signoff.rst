@@ -94,6 +94,46 @@ Sign-off
 
 Every measured item passed; the verdict failed only because the three pending rows of R10's misses no longer had anything under them, which the tool counts as a failure. Figures: setup +14.0 ps and hold +4.9 ps (worst over both modes and all corners), 47,100 logic cells, 8,610.4 um2 of standard cells, 505,870 um of wire, 79.4 mW at the workload, 45,922 timed endpoints. DRC, LVS, IR drop, gate simulation (24 of 24), mutants, coverage, crossings, structure and equivalence passed. The rows were removed at ``b521f15``, and ``make signoff`` ran again on the same build folder (R11b below).
 
+R11b: make signoff again
+------------------------
+
+At ``b521f15``, which differs from ``11bcbf7`` only in ``signoff/pending`` and ``runs/signoff.csv``, ``make signoff`` ran again on R11's build folder. Every stage found its inputs unchanged (``synth: inputs unchanged`` through ``final: inputs unchanged``), so only sign-off and the own checks ran, in 43 minutes::
+
+    PASS  electrical   13 of 13 items passed, 345 s
+    PASS  slack        36 of 36 items passed, 354 s
+    SIGNOFF PASS wimble_ahc: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Worst slacks by mode and corner, from its reports:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Setup SS
+     - Setup TT
+     - Setup FF
+     - Hold SS
+     - Hold TT
+     - Hold FF
+   * - ``func``
+     - +14.0
+     - +282.3
+     - +386.8
+     - +10.0
+     - +7.6
+     - +4.9
+   * - ``shift``
+     - +1,009.2
+     - +1,084.2
+     - +1,126.5
+     - +10.0
+     - +7.6
+     - +4.9
+
+IR drop 1.48% on VDD and 1.40% on VSS, worst at park macro P1; clock-pin slew 44.8 ps; power 79.4 mW at the workload. The own checks passed again, and the make target ended with status 0.
+
+This is the base's first SIGNOFF PASS. It is not the uninterrupted run from an empty build folder that closure asks for: that run (R11) ended in FAIL on the stale rows, and this one reused its stages.
+
 Worst paths
 -----------
 
@@ -165,3 +205,37 @@ Found after the run
 -------------------
 
 Timing R10's final database with the flow's SDC and with the functional mode's, on sign-off's SS parasitics, showed where R10's 11.1 ps between the repair stage's setup figure and sign-off's came from. The flow's SDC gives the SRAM clock pins 33 ps of hold uncertainty by ``set_clock_uncertainty -hold`` on the pins, and an uncertainty on a pin replaces the clock's there, setup included. The flow therefore timed the tag macros' write data without the 35 ps of setup uncertainty (+37.4 ps in the flow against +2.4 ps at sign-off on the same path). The flow's SDC now sets both at those pins (commit after this run). In R11 the SRAM inputs had enough slack that sign-off still passed (+14.0 ps).
+
+Before and after
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - R10
+     - R11
+   * - Sign-off verdict
+     - 26 pass, 2 fail
+     - every measured check passes (R11b: SIGNOFF PASS, 28)
+   * - Setup at SS (sign-off)
+     - +2.4 ps
+     - +14.0 ps
+   * - Hold at FF (sign-off)
+     - -17.5 ps, 2 endpoints
+     - +4.9 ps
+   * - Clock skew at SS and FF
+     - 66.3 and 66.4 ps
+     - 68.7 and 66.6 ps
+   * - Hold buffers in the tree step
+     - 5,346
+     - 4,481
+   * - Repair stage on the routed database
+     - out of the chain
+     - 111 cells, 37 min of routing, no DRT-1231
+   * - Detailed route
+     - 1 h 50 min, 8 threads
+     - 1 h 29 min, 10 threads
+   * - Whole run
+     - restarted by hand
+     - 4 h 34 min, one make signoff

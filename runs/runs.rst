@@ -122,4 +122,4 @@ Each run that decided something has a record in this folder. Slacks are at the s
      - 0
      - 0
      - 8,610
-     - @R11B@
+     - SIGNOFF PASS, 28 checks; only sign-off and the own checks ran (every stage's inputs unchanged); 43 min

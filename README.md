@@ -2,9 +2,9 @@
 
 Wimble-AHC is the address-handle cache of one datagram send slice of an 800G scale-out NIC. It takes unreliable-datagram work requests from the send-queue scheduler, looks up each request's address handle in a 4-way, 1,024-entry cache and sends a 768-bit RoCEv2 header descriptor to the packet builder. Misses fetch the path state from host memory through the DMA engine, and later requests of the same send queue wait behind them in order. The block is built flat in ASAP7 at 800 MHz, with ten SRAMs and about 48,000 logic cells.
 
-![Routed layout, run R10: macros grey, wires on M2 (light blue), M3 (green), M4 (orange), M5 (red), M6 (purple) and M7 (dark blue), the clock-gap blockage and the ECO strip along the west edge pink, pins orange](runs/img/r10_routed.png)
+![Routed layout, run R11: macros grey, wires on M2 (light blue), M3 (green), M4 (orange), M5 (red), M6 (purple) and M7 (dark blue), the clock-gap blockage and the ECO strip along the west edge pink, pins orange](runs/img/r11_routed.png)
 
-**Status: not signed off.** Run R10 (commit `d11e86c` for the flow, `7da8bd1` for sign-off) rebuilt the design with the ECO strip, a balanced clock tree and repair margins, and `signoff` passed 26 checks and failed two: hold at two scan shift endpoints (-17.5 ps at FF, -1.1 ps at TT) and one scan input (`scan_in[5]`) without a port buffer. Setup, slew, the clock checks, gate simulation, structure, crossings, DRC, LVS and IR drop pass, and every own check passes (clock skew 66.3 ps). The misses stand in `signoff/pending` with their figures. The repair stage on the routed database, which found the hold misses, cannot yet route incrementally, and the late I/O change has not yet reached a routed database.
+**Status: base revision signed off (SIGNOFF PASS, run R11b); the second revision is not built yet.** Run R11 ran `make signoff` once from an empty build folder at commit `11bcbf7`, in 4 h 34 min. Every check that `signoff` measured passed (setup +14.0 ps at SS, hold +4.9 ps at FF, clock skew 68.7 ps), but its verdict was SIGNOFF FAIL, because the three pending rows of R10's misses no longer had anything under them. With the rows removed (`b521f15`), `make signoff` on the same build folder, where no stage's inputs had changed so that only sign-off and the own checks ran, gave SIGNOFF PASS. One uninterrupted run from an empty build folder that ends in SIGNOFF PASS is therefore still to come; the flow has changed since R11 (clock-gate balancing in rounds, the SRAM pins' setup uncertainty in the flow's SDC, thread counts, and the ECO in `make signoff`), and that run will also build the second revision. The late I/O change has not reached a routed database yet.
 
 ## Targets and results
 
@@ -12,20 +12,20 @@ Figures are from the runs named, each recorded under `runs/`. The SRAM views are
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Core clock at SS (0.63 V, 100 C) | 800 MHz, setup slack at least 0 | +2.4 ps with extracted parasitics, both modes (sign-off) | R10 |
-| Hold at SS and FF | slack at least 0 | +7.9 ps at SS; -17.5 ps at FF at 2 scan shift endpoints and -1.1 ps at TT at 1, so missed (sign-off) | R10 |
+| Core clock at SS (0.63 V, 100 C) | 800 MHz, setup slack at least 0 | +14.0 ps with extracted parasitics, both modes (sign-off) | R11 |
+| Hold at SS and FF | slack at least 0 | +10.0 ps at SS, +7.6 ps at TT, +4.9 ps at FF, both modes (sign-off) | R11 |
 | Hit throughput | at least 400 M requests/s | 400.0 M/s (`FIGURE hit_mrps`) | bench `+test=workload` |
 | Hit latency | at most 7 edges, request to descriptor | 6 edges in the workload | bench `+test=workload` |
 | Miss throughput | about 21 M/s at 32 entries and 1.5 us | 28.3 M/s at 43 entries and a 1,200-cycle fill | bench `+test=miss` |
-| Size | about 48,000 cells, `OUTSTANDING_FETCHES` 16 to 48 | 47,100 logic cells in the final netlist at 43 entries (sign-off) | R10 |
-| SLVT share | at most 25% of cells | 16.5% of 59,931 cells in the final database | R10 |
-| Clock insertion and skew | at most 350 ps and 80 ps at every corner | 274.6 ps and 66.3 ps at SS, 203.6 ps and 66.4 ps at FF, with the final parasitics (own clock report); clock-pin slew 45.3 ps, limit 60 (sign-off) | R10 |
-| Starting utilization and outline | 53%, 1.6:1, long edges north and south, die at most 41,800 um2 | 52.91%, 255.4 x 159.8 um core (1.598:1), die 41,728 um2 | R10 floorplan |
-| Pins, layers and ECO strip | sides of the plan, signals on M1 to M7, north half of the west edge free | all 1,360 pins on their edges in order, routing M2 to M7, no cell in the 5.4 um strip | R10 floorplan check |
-| Scan | full scan, nine chains | 10,157 scan flops on nine chains; a pattern shifted through every chain of the final netlist; `scan_in[5]` has no port buffer (sign-off) | R10 |
-| Static IR drop | at most 3% per rail | 1.48% (sign-off) | R10 |
-| DRC and LVS | no class of error beyond a stock block's | DRC passed (0 violations), LVS passed (sign-off) | R10 |
-| Late I/O change (ECO) | both revisions signed off | scripts, pin files and configuration written; on R09's database 290 pins moved and 0.50% of instances touched up to global route; no routed ECO database yet | |
+| Size | about 48,000 cells, `OUTSTANDING_FETCHES` 16 to 48 | 47,100 logic cells in the final netlist at 43 entries (sign-off) | R11 |
+| SLVT share | at most 25% of cells | 16.6% of 59,881 cells in the final database | R11 |
+| Clock insertion and skew | at most 350 ps and 80 ps at every corner | 273.3 ps and 68.7 ps at SS, 202.1 ps and 66.6 ps at FF, with the final parasitics (own clock report); clock-pin slew 44.8 ps, limit 60 (sign-off) | R11 |
+| Starting utilization and outline | 53%, 1.6:1, long edges north and south, die at most 41,800 um2 | 52.91%, 255.4 x 159.8 um core (1.598:1), die 41,728 um2 | R11 floorplan |
+| Pins, layers and ECO strip | sides of the plan, signals on M1 to M7, north half of the west edge free | all 1,360 pins on their edges in order, routing M2 to M7, no cell in the 5.4 um strip | R11 floorplan check |
+| Scan | full scan, nine chains | 10,157 scan flops on nine chains, every scan input buffered; a pattern shifted through every chain of the final netlist | R11 |
+| Static IR drop | at most 3% per rail | 1.48% (VDD), 1.40% (VSS) (sign-off) | R11 |
+| DRC and LVS | no class of error beyond a stock block's | DRC passed, LVS passed (sign-off) | R11 |
+| Late I/O change (ECO) | both revisions signed off | scripts, pin files and configuration written, and `make signoff` builds and signs off the ECO beside the base; on R09's database 290 pins moved and 0.50% of instances touched up to global route; no routed ECO database yet | |
 
 The bench passes all twelve runs on the RTL through `signoff`, with mutants caught 27 of 30 over all modules and 20 of 20 in control logic, and 99.2% of lines and 98.6% of branches covered (run R10). Two survivors change only the order in which waiting fetch requests leave, which the interface note leaves free. The third leaves two ways of each set without a scrub refresh, which shows only after a stamp wrap of 2^23 ticks; the long run `make bench-long` catches it in about 14 minutes, outside sign-off's time. `signoff run --early` on the placed database of R05 passes its sdc, constrained, exceptions and tap checks (45,386 timed endpoints, 18 exceptions).
 
