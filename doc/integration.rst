@@ -6,7 +6,7 @@ Wimble-AHC is the address-handle cache of one datagram send slice, and the NIC c
 Hand-off views
 --------------
 
-``make`` runs the flow through ``make final``, which leaves the base revision's views in ``build/flow/results/asap7/wimble_ahc/base``.
+``make`` runs the flow through ``make final``, which leaves the base revision's views in ``build/flow/results/asap7/wimble_ahc/base``. ``make eco`` makes the second revision from the base's final database and leaves its views in ``build/flow/results/asap7/wimble_ahc/eco``. ``make views`` collects both, with the timing models and the abstract, in ``build/views/base`` and ``build/views/eco``.
 
 .. list-table::
    :header-rows: 1
@@ -30,13 +30,13 @@ Hand-off views
      - ``constraints/wimble_ahc_func.sdc`` and ``constraints/wimble_ahc_shift.sdc``, one for each mode
      - In the repository
    * - Liberty
-     - ``wimble_ahc_slow.lib`` and ``wimble_ahc_fast.lib`` in ``build/views``
+     - ``wimble_ahc_slow.lib`` and ``wimble_ahc_fast.lib`` in ``build/views/base`` and ``build/views/eco``
      - ``make views``
    * - LEF
-     - ``wimble_ahc.lef`` in ``build/views``
+     - ``wimble_ahc.lef`` in ``build/views/base`` and ``build/views/eco``
      - ``make views``
 
-``make views`` writes a timing model for each corner, each in an OpenROAD session with only that corner's libraries loaded, and an abstract LEF, from the final database and its SPEF. The models keep one value per arc and rest on the typical-only SRAM views, so the top should time hold at the block's boundary with some margin, or flat with the block's netlist and SPEF.
+``make views`` writes, for each revision, a timing model for each corner, each in an OpenROAD session with only that corner's libraries loaded, and an abstract LEF, from the revision's final database and its SPEF, and copies its GDS, netlist, SPEF and SDC beside them. The models keep one value per arc and rest on the typical-only SRAM views, so the top should time hold at the block's boundary with some margin, or flat with the block's netlist and SPEF.
 
 - The ``6_final.sdc`` that the flow writes is its own constraint set, which lacks the functional mode's case analysis on ``scan_en``. Integration takes the two mode files instead. Both are in ps and fF and read the ``signoff`` command's SDC procedures for the mean clock arrival.
 - The SRAM masters are the kit's placeholder macros, which have no layout, so they are empty cells in the GDS.
@@ -187,7 +187,7 @@ The ``fill_`` pins keep their order, so the pin nearest the north-west corner st
 Clock tree
 ----------
 
-The ``clk`` insertion delay is at most 350 ps and its skew at most 80 ps at every corner, so the top can balance the block with the neighbouring slices. Run R10 gave, from the ``clk`` pin to the register and SRAM clock pins with the final parasitics:
+The ``clk`` insertion delay is at most 350 ps and its skew at most 80 ps at every corner, so the top can balance the block with the neighbouring slices. Run R11 gave for the base revision, from the ``clk`` pin to the register and SRAM clock pins with the final parasitics:
 
 .. list-table::
    :header-rows: 1
@@ -198,17 +198,19 @@ The ``clk`` insertion delay is at most 350 ps and its skew at most 80 ps at ever
      - Latest (ps)
      - Skew (ps)
    * - SS
-     - 242.3
-     - 208.3
-     - 274.6
-     - 66.3
+     - 238.6
+     - 204.6
+     - 273.3
+     - 68.7
    * - FF
-     - 164.3
-     - 137.2
-     - 203.6
-     - 66.4
+     - 162.5
+     - 135.5
+     - 202.1
+     - 66.6
 
- The tree is built from the ``clk`` pin on the south edge and clocks the SRAMs from the register tree. ``apb_pclk`` has its own small tree in the west column. Sign-off also holds each port register within a window around the mean clock arrival, which the port budgets count from.
+The ECO freezes the tree. The second revision's figures come from the clock report on its routed database (``make eco-clocks``), which no run has made yet.
+
+The tree is built from the ``clk`` pin on the south edge and clocks the SRAMs from the register tree. ``apb_pclk`` has its own small tree in the west column. Sign-off also holds each port register within a window around the mean clock arrival, which the port budgets count from.
 
 Power
 -----

@@ -17,11 +17,13 @@ ECO_PORT_BUFFER ?= BUFx4_ASAP7_75t_L
 # with flock.
 ECO_ROUTE_PREFIX ?=
 
-ECO_ORFS = $(ORFS) FLOW_VARIANT=eco
+# The ECO runs beside the base's sign-off, so it takes fewer threads than the base flow.
+ECO_CORES ?= 8
+ECO_ORFS = $(ORFS) FLOW_VARIANT=eco NUM_CORES=$(ECO_CORES)
 ECO_ENV  = ECO_SDC=$(ECO_SDC) ECO_STRIP_WIDTH=$(ECO_STRIP_WIDTH) ECO_FILL_MARGIN=$(ECO_FILL_MARGIN) \
            ECO_PORT_BUFFER=$(ECO_PORT_BUFFER)
 
-.PHONY: eco eco-checks eco-touched eco-floorplan eco-negative eco-signoff clean_eco
+.PHONY: eco eco-checks eco-touched eco-floorplan eco-clocks eco-negative eco-signoff clean_eco
 
 eco: $(ECO_RESULTS)/6_final.gds
 
@@ -36,12 +38,13 @@ $(ECO_RESULTS)/eco_1_pins.odb: $(ECO_RESULTS)/eco_0_base.odb $(ECO_DIR)/pins.tcl
 	$(ECO_ENV) ECO_INPUT=eco_0_base.odb ECO_OUTPUT=eco_1_pins.odb \
 	  $(ECO_ORFS) run RUN_SCRIPT=$(ECO_DIR)/pins.tcl RUN_LOG_NAME_STEM=eco_1_pins
 
-$(ECO_RESULTS)/5_route_unrepaired.odb: $(ECO_RESULTS)/eco_1_pins.odb $(ECO_DIR)/route.tcl
+$(ECO_RESULTS)/5_route_unrepaired.odb: $(ECO_RESULTS)/eco_1_pins.odb $(ECO_DIR)/route.tcl $(FLOW_DIR)/route_retry.tcl
 	$(ECO_ENV) ECO_INPUT=eco_1_pins.odb ECO_OUTPUT=5_route_unrepaired.odb ECO_STEM=eco_2_route \
 	  $(ECO_ROUTE_PREFIX) $(ECO_ORFS) run RUN_SCRIPT=$(ECO_DIR)/route.tcl RUN_LOG_NAME_STEM=eco_2_route
 
 # Timing and electrical repair with extracted parasitics, incremental routing and fill, as the base flow does it
-$(ECO_RESULTS)/5_route.odb: $(ECO_RESULTS)/5_route_unrepaired.odb $(FLOW_DIR)/route_repair.tcl
+$(ECO_RESULTS)/5_route.odb: $(ECO_RESULTS)/5_route_unrepaired.odb $(FLOW_DIR)/route_repair.tcl $(FLOW_DIR)/route_retry.tcl \
+                            $(FLOW_DIR)/route_extract.tcl
 	$(ECO_ROUTE_PREFIX) $(ECO_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/route_repair.tcl RUN_LOG_NAME_STEM=eco_3_route_repair
 
 $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/5_route.odb $(FLOW_DIR)/final_pre.tcl
@@ -50,7 +53,7 @@ $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/5_route.odb $(FLOW_DIR)/final_pre.tcl
 
 # OWN CHECKS
 # Each fails on a miss, and make -k runs the other one as well.
-eco-checks: eco-touched eco-floorplan
+eco-checks: eco-touched eco-floorplan eco-clocks
 
 eco-touched: eco
 	$(ECO_PROJECT)/scripts/touched_instances.py --base $(ECO_BASE) --eco $(ECO_RESULTS)/6_final.odb
@@ -59,6 +62,13 @@ eco-floorplan: eco
 	$(ECO_PROJECT)/scripts/check_floorplan.py --odb $(ECO_RESULTS)/6_final.odb --synth-netlist $(FLOW_RESULTS)/1_2_yosys.v \
 	  --config $(FLOW_DIR)/config.mk --revision eco --base-odb $(ECO_BASE)
 
+# Insertion and skew at every corner with the ECO's extracted parasitics, macro clock pins included, as in the base.
+eco-clocks: eco flow_vars
+	test -f $(FLOW_VARS) && test -f $(ECO_RESULTS)/6_final.spef
+	. $(FLOW_VARS) && ODB_FILE=$(ECO_RESULTS)/6_final.odb SDC_FILE=$(ECO_RESULTS)/6_final.sdc \
+	  SLOW_SPEF_FILE=$(ECO_RESULTS)/6_final.spef FAST_SPEF_FILE=$(ECO_RESULTS)/6_final.spef \
+	  CLOCK_REPORT_CLOCKS="clk apb_pclk" openroad -exit -no_init -threads 4 $(ECO_PROJECT)/scripts/clock_report.tcl
+
 eco-negative: eco
 	$(ECO_PROJECT)/tests/cases/eco_touched/run.sh $(ECO_BASE) $(ECO_CHECKS)/touched_negative
 	$(ECO_PROJECT)/tests/cases/eco_floorplan/run.sh $(ECO_RESULTS)/6_final.odb $(FLOW_RESULTS)/1_2_yosys.v $(ECO_BASE) \
@@ -66,7 +76,7 @@ eco-negative: eco
 
 # SIGN-OFF
 eco-signoff: eco
-	signoff run $(ECO_CONFIG) --record -j 8; status=$$?; \
+	signoff run $(ECO_CONFIG) --record -j 10; status=$$?; \
 	  $(MAKE) --no-print-directory -k eco-checks eco-negative || status=1; exit $$status
 
 clean_eco:
