@@ -132,7 +132,7 @@ Worst slacks by mode and corner, from its reports:
 
 IR drop 1.48% on VDD and 1.40% on VSS, worst at park macro P1; clock-pin slew 44.8 ps; power 79.4 mW at the workload. The own checks passed again, and the make target ended with status 0.
 
-This is the base's first SIGNOFF PASS. It is not the uninterrupted run from an empty build folder that closure asks for: that run (R11) ended in FAIL on the stale rows, and this one reused its stages.
+This is the base's first SIGNOFF PASS. It is not an uninterrupted run from an empty build folder ending in SIGNOFF PASS: that run (R11) ended in FAIL on the stale rows, and this one reused its stages.
 
 Worst paths
 -----------
