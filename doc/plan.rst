@@ -826,6 +826,7 @@ The ``clk`` pin is in the gap between T1 and T2, 0.4 um from the die's centre li
 
 - The tree is built by the stock builder from the pin, with the clock wire estimated on M5, BUFx12 and larger LVT clock buffers, a non-default rule, and clock wires on M5 to M7.
 - The twelve SRAM clock pins (one on each tag and data macro, two on each park macro) are detached before the tree is built and hung on leaves of the register tree after it. The macros are then clocked with the registers they exchange data with, not from a separate macro tree.
+- A pin within 40 um of a register leaf gets one buffer at the pin, fed from the net above that leaf. The data macros' pins at the north edge are 63 to 95 um from the nearest leaf, so each gets a second buffer ahead of the first. In run R12 that feed was a fixed shape (first buffer halfway to the pin, fed from the net one level above the leaf), and data macro D1's pin arrived 54.8 ps after the register median at SS, which alone took the skew to 84.8 ps. Three of the four feeds hung on the same level-two net, whose driver then also drove three long stubs. Each far feed is now measured after the gated branches are balanced: it is tried from the net that feeds it and from the one and two levels above, with its first buffer either next to that net's driver or halfway to the pin, and it keeps the shape that arrives nearest the ungated register median.
 - Each clock gate drives its registers itself, without buffers under it, and the builder sees the gate as one sink. In run R09 the gated registers therefore arrived about 21 ps before the others (medians at SS with the final parasitics), which was most of the 89 ps of skew. After the tree, each gate whose registers arrive more than 8 ps before the median of the ungated registers takes a BUFx2 ahead of its clock pin. The threshold voltage of that buffer is chosen by trying all three, and a gate still early with the slowest gets a second one.
 - Leaves carry at most 20 registers within 50 um. R09's leaves of 30 within 60 um came last in the tree and one reached 63.8 ps of clock-pin slew at TT, over the 60 ps limit.
 - We aim at 300 ps of insertion and 60 ps of skew at SS, leaving 50 ps and 20 ps under the specification's limits of 350 ps and 80 ps. LVT buffers gave 325 ps in the trials, so the clock buffers are SLVT (BUFx12 to BUFx24), which gave 279.5 ps and 64.4 ps at SS on the placement estimate in run R06.

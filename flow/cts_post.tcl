@@ -3,7 +3,9 @@
 # the registers on that leaf. The buffer is fed from the net above the register leaf nearest the pin, so that the pin
 # sees as many buffers as the registers do. A pin more than 40 um from every register leaf, as the data macros' pins
 # at the north edge are, gets a second buffer halfway below it, fed from one level higher, to drive the long wire.
+# That feed is measured and reshaped once the gated branches are balanced (FAR SRAM FEEDS below).
 set far_pin 40
+set far_feeds [dict create]
 
 proc register_leaves {net registers} {
     set leaves {}
@@ -70,6 +72,7 @@ foreach entry $::sram_clock_pins {
         set upper [[$parent getFirstOutput] getInst]
         lassign [$upper getLocation] x y
         set feed [add_clock_buffer $master clkbuf_sram_${index}_0 [[$upper findITerm A] getNet] $pin_x [expr {($y + $pin_y) / 2}]]
+        dict set far_feeds $index [list $iterm [$block findInst clkbuf_sram_${index}_0]]
     } else {
         set feed $parent
     }
@@ -173,6 +176,77 @@ set early [llength [lmap gap [dict values $gaps] {if {$gap > $early_limit} {set 
 set late [llength [lmap gap [dict values $gaps] {if {$gap < -$early_limit} {set gap} else continue}]]
 utl::info FLW 816 "[dict size $delayed] of [dict size $gaps] clock gates delayed, $chained by two buffers; against the ungated median of\
     [format %.1f $target] ps, $early gates are still early and $late late by more than $early_limit ps."
+
+# FAR SRAM FEEDS
+# In R12 data macro D1's pin arrived 48 ps after the ungated register median at this step and 54.8 ps after it with
+# the final parasitics, which made 84.8 ps of skew at SS. The feed's first buffer sat halfway to the pin, 114 um from
+# the level-two driver above it, and that driver, loaded by seven other branches, took 58 ps to bring the edge down
+# the stub. Moving the buffer along the same stub gained only 16 ps. Each far feed is therefore tried from the net that
+# feeds it now and from the one or two levels above, with its first buffer either next to that net's driver or
+# halfway to the pin, and keeps the shape whose arrival lies nearest the median.
+proc ungated_median {} {
+    set ungated {}
+    foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
+        set sink [sta::sta_to_db_pin $pin]
+        if {[[[$sink getInst] getMaster] isBlock]} continue
+        set driver [[$sink getNet] getFirstOutput]
+        if {![string match ICG* [[[$driver getInst] getMaster] getName]]} {
+            lappend ungated [get_property $pin arrival_max_rise]
+        }
+    }
+    set ungated [lsort -real $ungated]
+    return [lindex $ungated [expr {[llength $ungated] / 2}]]
+}
+
+set ::macro_clock_pins [dict create]
+foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
+    dict set ::macro_clock_pins [sta::sta_to_db_pin $pin] $pin
+}
+
+proc sram_arrival {iterm} {
+    estimate_parasitics -placement
+    get_property [dict get $::macro_clock_pins $iterm] arrival_max_rise
+}
+
+estimate_parasitics -placement
+set median [ungated_median]
+dict for {index feed} $far_feeds {
+    lassign $feed iterm first
+    if {![dict exists $::macro_clock_pins $iterm]} {
+        utl::error FLW 819 "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] is no timed clock pin."
+    }
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set input [$first findITerm A]
+    set shapes {}
+    set source [$input getNet]
+    for {set level 0} {$level < 3} {incr level} {
+        set output [$source getFirstOutput]
+        if {$output eq "NULL" || [[$output getInst] findITerm A] eq "NULL"} break
+        set driver [$output getInst]
+        lassign [$driver getLocation] driver_x driver_y
+        foreach fraction {0.1 0.5} {
+            $input disconnect
+            $input connect $source
+            $first setLocation [expr {round($driver_x + $fraction * ($pin_x - $driver_x))}] \
+                [expr {round($driver_y + $fraction * ($pin_y - $driver_y))}]
+            set arrival [sram_arrival $iterm]
+            lappend shapes [list [expr {abs($arrival - $median)}] $arrival $source $fraction [$first getLocation]]
+            set latest [expr {$fraction == 0.1 ? $arrival : max($latest, $arrival)}]
+        }
+
+        # A level higher only comes earlier.
+        if {$latest < $median} break
+        set source [[$driver findITerm A] getNet]
+    }
+    lassign [lindex [lsort -real -index 0 $shapes] 0] gap arrival source fraction location
+    $input disconnect
+    $input connect $source
+    $first setLocation {*}$location
+    utl::info FLW 818 "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] fed from [$source getName] with the first buffer\
+        [expr {$fraction < 0.5 ? "next to its driver" : "halfway"}], [format %.1f $arrival] ps against the median\
+        [format %.1f $median] (tried [join [lmap shape $shapes {format %.1f [lindex $shape 1]}] {, }])."
+}
+estimate_parasitics -placement
 
 # TIMING REPAIR
 # Port budgets count from the registers' mean clock arrival, which exists only now, so the constraints are read again.
