@@ -1,6 +1,8 @@
 # CLOCK TREE
 # Every net of the tree, and every cell with a pin on one, buffers and gates as well as their sinks. A moved or
 # resized sink would reroute its leaf, so sinks are frozen too.
+source [file join [file dirname [file normalize [info script]]] .. flow route_retry.tcl]
+
 proc clock_nets {} {
     set nets {}
     foreach net [[ord::get_db_block] getNets] {
@@ -21,9 +23,8 @@ proc clock_cells {} {
     return [dict values $cells]
 }
 
-# A fingerprint of the tree: each cell's master, place and orientation, each net's pins and wire.
 # A fingerprint of the tree, in two parts. cells: each cell's master, place and orientation, and each net's pins;
-# wires: each net's wire length and shape count.
+# wires: each net's wire entries, shapes and a checksum of its opcodes (wire_opcodes in the flow's route_retry.tcl).
 proc clock_fingerprint {} {
     set cells {}
     set wires {}
@@ -35,7 +36,11 @@ proc clock_fingerprint {} {
         lappend cells [list [$net getName] [lsort [lmap iterm [$net getITerms] {
             string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]
         }]]]
-        lappend wires [list [$net getName] [expr {$wire eq "NULL" ? "unrouted" : [list [$wire length] [$wire count]]}]]
+        if {$wire eq "NULL"} {
+            lappend wires [list [$net getName] unrouted]
+        } else {
+            lappend wires [list [$net getName] [list [$wire length] [$wire count] [zlib crc32 [wire_opcodes $wire]]]]
+        }
     }
     return [dict create cells [lsort $cells] wires [lsort $wires]]
 }
@@ -56,10 +61,8 @@ proc freeze_clock_tree {} {
     set ::clock_print [clock_fingerprint]
 }
 
-# The tree's cells, places and connections must be as frozen: any change stops the stage. The router can rip up and
-# route again a clock net's wire next to the nets that it routes (it has no way to hold a routed net), so wire
-# changes are reported, per net with its wire length before and after, in eco_clock_wires.rpt, and left standing for
-# the ECO's records and clock reports to judge.
+# The tree's cells, places, connections and wires must be as frozen: any change stops the stage. Changed wires are
+# listed first in eco_clock_wires.rpt, each net with its wire entries before and after.
 proc check_clock_tree {step} {
     set now [clock_fingerprint]
     set before [dict get $::clock_print cells]
@@ -92,7 +95,9 @@ proc check_clock_tree {step} {
     }
     close $file
     if {[llength $rerouted]} {
-        utl::warn FLW 906 "$step routed [llength $rerouted] clock nets again, see eco_clock_wires.rpt."
+        write_db $::env(RESULTS_DIR)/eco_clock_failed.odb
+        utl::error FLW 906 "$step changed the wires of [llength $rerouted] frozen clock nets, see eco_clock_wires.rpt\
+            and eco_clock_failed.odb."
     }
-    utl::info FLW 905 "Clock tree's cells and connections unchanged after $step."
+    utl::info FLW 905 "Clock tree's cells, connections and wires unchanged after $step."
 }

@@ -37,7 +37,8 @@ $(ECO_RESULTS)/eco_0_base.odb: $(ECO_BASE) | final
 	cp $< $@
 
 $(ECO_RESULTS)/eco_1_pins.odb: $(ECO_RESULTS)/eco_0_base.odb $(ECO_DIR)/pins.tcl $(ECO_DIR)/common.tcl \
-                               $(ECO_DIR)/clock_tree.tcl $(FLOW_DIR)/pins.tcl $(FLOW_DIR)/pins_eco.tcl $(ECO_SDC)
+                               $(ECO_DIR)/clock_tree.tcl $(FLOW_DIR)/route_retry.tcl $(FLOW_DIR)/pins.tcl \
+                               $(FLOW_DIR)/pins_eco.tcl $(ECO_SDC)
 	$(ECO_ENV) ECO_INPUT=eco_0_base.odb ECO_OUTPUT=eco_1_pins.odb \
 	  $(ECO_ORFS) run RUN_SCRIPT=$(ECO_DIR)/pins.tcl RUN_LOG_NAME_STEM=eco_1_pins
 

@@ -8,10 +8,10 @@ remove_fillers
 
 # DETAILED ROUTE
 # Nets that have wires keep them unless a violation lies on them, so the router works on the nets that the ECO
-# unrouted and their neighbours. The router runs in sessions of its own (flow/route_retry.tcl), which check the
-# frozen tree against this session's fingerprint (route_check.tcl), put the fill back and write the routed database.
-# A pin that loses its access (DRT-1231) is handled by the flow's retry, which stops on a clock pin, since the tree
-# is frozen.
+# unrouted and their neighbours. The router runs in sessions of its own (flow/route_retry.tcl), which hold every clock
+# net's wire as fixed shapes, check the frozen tree against this session's fingerprint (route_check.tcl), put the
+# fill back and write the routed database. A pin that loses its access (DRT-1231) is handled by the flow's retry,
+# which stops on a clock pin, since the tree is frozen.
 set print_file $::env(RESULTS_DIR)/eco_2_route_clock_print.tcl
 set file [open $print_file w]
 puts $file [list set ::clock_print $::clock_print]

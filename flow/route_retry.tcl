@@ -30,6 +30,176 @@ proc pins_without_access {output} {
     lsort -unique [lmap {line pin} [regexp -all -inline {Pin (\S+) does not have access point} $output] { set pin }]
 }
 
+# FROZEN CLOCK WIRES
+# The router rips up and routes again any routed net next to a violation, clock nets too, whatever their wire type or
+# dont_touch. It never routes a special net, and reads a special net's special wires as fixed shapes of that net. A
+# frozen tree is therefore held by making each clock net special, with special wires that copy its own wire. Three
+# things are kept from the router meanwhile:
+# - The net's own wire is detached, and attached again after the route, because the router destroys every wire that
+#   is not FIXED and writes back only the nets that it routes.
+# - The net's guides are taken off and put back, because the router stops on the guides of a special net (DRT-0218).
+# - Its pins' preferred access points are cleared for good. The router does not compute them for a special net and
+#   then fails to write them (DRT-0300), and only routing reads them.
+
+# A wire's opcodes with their layers, points, vias, rules, patches and terminals by name, to compare wires exactly.
+proc wire_opcodes {wire} {
+    set patches [wire_patches $wire]
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    set opcodes {}
+    while {[set opcode [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+        switch [lindex {PATH JUNCTION SHORT VWIRE POINT POINT_EXT VIA TECH_VIA RECT ITERM BTERM RULE} $opcode] {
+            PATH { set item [list [[$decoder getLayer] getName] [$decoder getWireType]] }
+            JUNCTION - SHORT - VWIRE {
+                set item [list [[$decoder getLayer] getName] [$decoder getWireType] [$decoder getJunctionValue]]
+            }
+            POINT { set item [$decoder getPoint] }
+            POINT_EXT { set item [$decoder getPoint_ext] }
+            VIA { set item [[$decoder getVia] getName] }
+            TECH_VIA { set item [[$decoder getTechVia] getName] }
+            RECT { set patches [lassign $patches item] }
+            ITERM { set item [[$decoder getITerm] getName] }
+            BTERM { set item [[$decoder getBTerm] getName] }
+            RULE { set item [[$decoder getRule] getWidth] }
+            default { set item {} }
+        }
+        lappend opcodes $opcode $item
+    }
+    return $opcodes
+}
+
+# Offsets of a wire's patches (rectangles that the router adds for minimum area), in order. The decoder cannot hand
+# them to Tcl, so they are read from the wire's entries, where opcode 14 starts a patch of four operands.
+proc wire_patches {wire} {
+    set patches {}
+    for {set index 0} {$index < [$wire length]} {incr index} {
+        if {([$wire getOpcode $index] & 0x1f) == 14} {
+            lappend patches [lmap offset {0 1 2 3} { $wire getData [expr {$index + $offset}] }]
+            incr index 3
+        }
+    }
+    return $patches
+}
+
+# Special wires that copy the net's wire: each segment and via, and each patch, placed from the point before it.
+proc copy_to_special_wire {net} {
+    set wire [$net getWire]
+    set swire [odb::dbSWire_create $net ROUTED]
+    set count 0
+    set iterator [odb::dbWirePathItr]
+    set path [odb::dbWirePath]
+    set path_shape [odb::dbWirePathShape]
+    $iterator begin $wire
+    while {[$iterator getNextPath $path]} {
+        while {[$iterator getNextShape $path_shape]} {
+            set shape [$path_shape cget -shape]
+            if {[$shape isVia]} {
+                set point [$path_shape cget -point]
+                set via [$shape getTechVia]
+                if {$via eq "NULL"} {
+                    set via [$shape getVia]
+                }
+                odb::dbSBox_create $swire $via [$point getX] [$point getY] COREWIRE
+            } else {
+                set box [$shape getBox]
+                add_special_rectangle $swire [$shape getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+            }
+            incr count
+        }
+    }
+
+    # The path iterator skips patches.
+    set patches [wire_patches $wire]
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    while {[set opcode [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+        if {$opcode == $::odb::dbWireDecoder_POINT || $opcode == $::odb::dbWireDecoder_POINT_EXT} {
+            lassign [$decoder getPoint] x y
+        } elseif {$opcode == $::odb::dbWireDecoder_RECT} {
+            set patches [lassign $patches patch]
+            lassign $patch left bottom right top
+            add_special_rectangle $swire [$decoder getLayer] \
+                [expr {$x + $left}] [expr {$y + $bottom}] [expr {$x + $right}] [expr {$y + $top}]
+            incr count
+        }
+    }
+    return $count
+}
+
+# The router reads a special rectangle as a path along its longer side, which needs an even width. A rectangle odd in
+# both directions is given as two that overlap and are one unit narrower.
+proc add_special_rectangle {swire layer left bottom right top} {
+    if {($right - $left) % 2 && ($top - $bottom) % 2} {
+        odb::dbSBox_create $swire $layer $left $bottom [expr {$right - 1}] $top COREWIRE
+        odb::dbSBox_create $swire $layer [expr {$left + 1}] $bottom $right $top COREWIRE
+    } else {
+        odb::dbSBox_create $swire $layer $left $bottom $right $top COREWIRE
+    }
+}
+
+# Makes every routed clock net special, and returns what release_clock_wires needs: each net's wire, its opcodes and
+# its guides.
+proc hold_clock_wires {} {
+    set held [dict create]
+    set shapes 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ne "CLOCK" || [$net isSpecial]} {
+            continue
+        }
+        set wire [$net getWire]
+        if {$wire eq "NULL"} {
+            if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+                utl::error FLW 834 "Clock net [$net getName] has no wire, and the clock tree is frozen."
+            }
+            continue
+        }
+        set guides [lmap guide [$net getGuides] {
+            list [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isCongested] [$guide isJumper] \
+                [$guide isConnectedToTerm]
+        }]
+        dict set held $net [list $wire [wire_opcodes $wire] $guides]
+        incr shapes [copy_to_special_wire $net]
+        $wire detach
+        $net clearGuides
+        foreach iterm [$net getITerms] {
+            $iterm clearPrefAccessPoints
+        }
+        $net setSpecial
+    }
+    utl::info FLW 835 "[dict size $held] clock nets held as special nets with $shapes shapes."
+    return $held
+}
+
+proc release_clock_wires {held} {
+    set changed {}
+    dict for {net kept} $held {
+        lassign $kept wire opcodes guides
+        foreach swire [$net getSWires] {
+            odb::dbSWire_destroy $swire
+        }
+        $net clearSpecial
+        if {[$net getWire] ne "NULL"} {
+            lappend changed [$net getName]
+            continue
+        }
+        $wire attach $net
+        foreach guide $guides {
+            lassign $guide layer via_layer box congested jumper connected
+            set restored [odb::dbGuide_create $net $layer $via_layer $box $congested]
+            $restored setIsJumper $jumper
+            $restored setIsConnectedToTerm $connected
+        }
+        if {[wire_opcodes $wire] ne $opcodes} {
+            lappend changed [$net getName]
+        }
+    }
+    if {[llength $changed]} {
+        utl::error FLW 836 "[llength $changed] held clock nets came out of the router with another wire:\
+            [lrange $changed 0 9]"
+    }
+    utl::info FLW 837 "[dict size $held] clock nets released with their wires unchanged."
+}
+
 # Fill, supply connections and placement checks of a routed design, then the database.
 proc finish_routed_design {output} {
     filler_placement $::env(FILL_CELLS)
@@ -57,6 +227,7 @@ proc detailed_route_with_retry {arguments frozen_clock checkpoint output {post_t
         set ::env(ROUTE_ARGUMENTS) $arguments
         set ::env(ROUTE_PINS_FILE) $pins_file
         set ::env(ROUTE_POST_TCL) $post_tcl
+        set ::env(ROUTE_FROZEN_CLOCK) $frozen_clock
         set failed [catch {
             exec $::env(OPENROAD_EXE) -exit -no_init -threads $::env(NUM_CORES) $::route_session_script \
                 >@ stdout 2>@ stderr

@@ -6,6 +6,13 @@ source $::env(SCRIPTS_DIR)/load.tcl
 source [file join [file dirname [file normalize [info script]]] route_retry.tcl]
 read_db $::env(ROUTE_INPUT)
 
+# FROZEN CLOCK TREE
+set frozen_clock [expr {[info exists ::env(ROUTE_FROZEN_CLOCK)] && $::env(ROUTE_FROZEN_CLOCK)}]
+if {$frozen_clock} {
+    set held [hold_clock_wires]
+}
+
+# DETAILED ROUTE
 utl::teeStringBegin
 set failed [catch {log_cmd detailed_route {*}$::env(ROUTE_ARGUMENTS)} message]
 set output [utl::teeStringEnd]
@@ -19,6 +26,9 @@ if {$failed} {
     close $file
     puts "Router stopped on [llength $pins] pins without access."
     exit 3
+}
+if {$frozen_clock} {
+    release_clock_wires $held
 }
 if {[drt::detailed_route_num_drvs] > 0} {
     utl::error FLW 825 "Detailed route left [drt::detailed_route_num_drvs] violations."
