@@ -159,3 +159,30 @@ Each run that decided something has a record in this folder. Slacks are at the s
      - 0
      - 8,663
      - SIGNOFF PASS for ``wimble_ahc_eco``, 29 checks, 625/680 ps budgets applied; touched report FAIL (9 clock nets rerouted by the router, 274 cells added, 0.45%); clock report FAIL, 84.9 ps at SS
+   * - R12e
+     - tree step alone on a copy of R12's placed database, 6 threads
+     - +25.5
+     - 0
+     -
+     -
+     -
+     -
+     - far SRAM feeds balanced on measured arrival; every macro pin inside the registers' spread (62.3 ps) at the end of the step; 6,610 hold buffers; 34 min
+   * - R12f
+     - ECO route alone on a copy of R12's ECO route input, clock nets held, 8 threads
+     -
+     -
+     -
+     - 0
+     - 0
+     -
+     - 0 of 1,277 clock nets changed (R12: 11); 449, 6, 2, 0 violations; 33 min, 25.3 GB
+   * - R13
+     - ``make signoff`` from an empty build at ``231fd53``, 14 threads; cut off by a machine shutdown during the ECO
+     - +28.0
+     - 0
+     - +4.3
+     - 0
+     - 0
+     - 8,588
+     - base own checks all pass, clock skew 54.7 ps at SS and 52.1 at FF; base verdict not read; ECO not finished; build lost
