@@ -58,6 +58,8 @@ The models are written from the flow's SDC without its driving cell, since the t
 
 For the second revision (run R12d) the check read 37.0 ps setup (``apb_paddr[11]``) and 24.8 ps hold (``fill_data[280]``) for the slow model, and 23.0 and 16.8 ps (``fill_data[280]``) for the fast one.
 
+On the release build (run R14), ``make views`` wrote both revisions' models again and the same check passed for all four of them at all 1,356 port bits with the margins below; the optimism figures above are R12's and were not tabulated again for R14.
+
 So a top that times the block with these models adds 40 ps of setup and 25 ps of hold margin at the block's ports, or times the block flat with its netlist and SPEF. The resets ``rst_n`` and ``apb_presetn`` are timed flat: their max-delay exception ignores clock latency, which a model has folded into its arcs (the slow model gave them 191.3 and 104.2 ps more setup slack than flat timing in R12). The check is seen to fail on the base's slow model given as its fast one, the error of a fast model written with the slow libraries loaded (``make views-negative``).
 
 - The ``6_final.sdc`` that the flow writes is its own constraint set, which lacks the functional mode's case analysis on ``scan_en``. Integration takes the two mode files instead. Both are in ps and fF and read the ``signoff`` command's SDC procedures for the mean clock arrival.
@@ -209,7 +211,7 @@ The ``fill_`` pins keep their order, so the pin nearest the north-west corner st
 Clock tree
 ----------
 
-The ``clk`` insertion delay is at most 350 ps and its skew at most 80 ps at every corner, so the top can balance the block with the neighbouring slices. The base revision of run R12 (R12c's own clock report) gave, from the ``clk`` pin to the register and SRAM clock pins with the final parasitics:
+The ``clk`` insertion delay is at most 350 ps and its skew at most 80 ps at every corner, so the top can balance the block with the neighbouring slices. The base revision of run R14 (its own clock report) gave, from the ``clk`` pin to the register and SRAM clock pins with the final parasitics:
 
 .. list-table::
    :header-rows: 1
@@ -220,19 +222,19 @@ The ``clk`` insertion delay is at most 350 ps and its skew at most 80 ps at ever
      - Latest (ps)
      - Skew (ps)
    * - SS
-     - 239.3
-     - 208.1
-     - 292.9
-     - 84.8
+     - 238.4
+     - 207.3
+     - 262.0
+     - 54.7
    * - FF
-     - 161.2
-     - 138.9
-     - 214.7
-     - 75.8
+     - 160.5
+     - 138.4
+     - 190.5
+     - 52.1
 
-The skew at SS misses the 80 ps target: the latest sink is data macro D1's clock pin (see the README's open items). The top balances to the mean, 239.3 ps at SS and 161.2 ps at FF. ``apb_pclk``: mean 143.4 ps at SS and 90.6 ps at FF, skew 37.7 and 23.2 ps.
+Both corners meet the targets; the latest sink is a register (``u_core_regs/counter[265]``), and every SRAM clock pin lies inside the registers' spread. The top balances to the mean, 238.4 ps at SS and 160.5 ps at FF. ``apb_pclk``: mean 144.0 ps at SS and 91.1 ps at FF, skew 37.7 and 23.2 ps. Sign-off's own mean clock arrival over the port registers, which the port budgets count from, is 231.9 ps at SS, 181.2 ps at TT and 156.3 ps at FF.
 
-The ECO freezes the tree's cells. The second revision's clock report on its routed database (``make eco-clocks``, run R12d) gave 239.4 ps mean, 208.0 earliest, 292.9 latest and 84.9 ps skew at SS, and 161.4, 138.9, 214.7 and 75.8 ps at FF; ``apb_pclk`` 143.5 and 90.7 ps mean. The router routed 9 clock nets of the second revision again (``apb_pclk`` and the roots of both trees among them), which moved these figures by at most 0.2 ps against the base.
+The ECO freezes the tree's cells and wires: its route holds every clock net as a special net, and in run R14 none of the 1,277 clock nets changed. The second revision's clock report on its routed database gave the same figures as the base at both corners, for ``clk`` and ``apb_pclk``.
 
 The tree is built from the ``clk`` pin on the south edge and clocks the SRAMs from the register tree. ``apb_pclk`` has its own small tree in the west column. Sign-off also holds each port register within a window around the mean clock arrival, which the port budgets count from.
 
@@ -241,7 +243,7 @@ Power
 
 - One supply domain, with VDD and VSS pins on M9. The pins are the M9 stripes of our mesh, 1.6 um wide at a 21.6 um pitch.
 - The static drop limit is 3% per rail, 21 mV at the 0.7 V of the typical corner where it is analysed. The drops of the levels add, so the limit is shared between the top and the block. Our drop counts from our M9 pins, and the top's drop above them must fit in the rest.
-- Run R12c (base revision): worst static drop 1.48% (10.3 mV) of the 3% limit from the block's M9 pins, so the top has 1.52% (10.7 mV) for its own grid above them; power 79.6 mW at the workload, 65.6 mW of it in the SRAMs (sign-off's macro power) and 7.1 mW in the clock network. Both are estimates: the SRAM views are placeholders with assumed power, and the activity is the bench's workload run.
+- Run R14 (both revisions): worst static drop 1.48% (10.3 mV) of the 3% limit from the block's M9 pins, so the top has 1.52% (10.7 mV) for its own grid above them; power 79.6 mW at the workload, 65.6 mW of it in the SRAMs (sign-off's macro power) and 7.0 mW in the clock network. Both are estimates: the SRAM views are placeholders with assumed power, and the activity is the bench's workload run.
 - For analysis each SRAM draws a fixed power on top of the workload run's: 6 mW per 256x256 data macro, 2.5 mW per 256x64 tag macro and 2 mW per two-port miss-buffer macro, 38 mW in all. The four data macros, 24 mW of it, stand along the north edge.
 
 Routing layers

@@ -186,3 +186,12 @@ Each run that decided something has a record in this folder. Slacks are at the s
      - 0
      - 8,588
      - base own checks all pass, clock skew 54.7 ps at SS and 52.1 at FF; base verdict not read; ECO not finished; build lost
+   * - R14
+     - ``make signoff`` from an empty build at ``231fd53``, 14 threads, the release run
+     - +28.0
+     - 0
+     - +4.3
+     - 0
+     - 0
+     - 8,588
+     - SIGNOFF PASS for ``wimble_ahc`` (28 checks) and ``wimble_ahc_eco`` (29 checks), every own check passing on both; skew 54.7 ps at SS, 52.1 at FF; ECO: 274 cells added (0.46%), 0 clock nets changed; 2 h 34 min

@@ -2,9 +2,11 @@
 
 Wimble-AHC is the address-handle cache of one datagram send slice of an 800G scale-out NIC. It takes unreliable-datagram work requests from the send-queue scheduler, looks up each request's address handle in a 4-way, 1,024-entry cache and sends a 768-bit RoCEv2 header descriptor to the packet builder. Misses fetch the path state from host memory through the DMA engine, and later requests of the same send queue wait behind them in order. The block is built flat in ASAP7 at 800 MHz, with ten SRAMs and about 48,000 logic cells.
 
-![Routed layout, run R12 (base revision): macros grey, wires on M2 (light blue), M3 (green), M4 (orange), M5 (red), M6 (purple) and M7 (dark blue), the clock-gap blockage and the ECO strip along the west edge pink, pins orange](runs/img/r12_routed.png)
+![Routed layout, run R14 (base revision): macros grey, wires on M2 (light blue), M3 (green), M4 (orange), M5 (red), M6 (purple) and M7 (dark blue), the clock-gap blockage and the ECO strip along the west edge pink, pins orange](runs/img/r14_routed.png)
 
-**Status: both revisions signed off by `signoff` (SIGNOFF PASS for `wimble_ahc` in run R12c at `679e623`, and for `wimble_ahc_eco` in run R12d at `326d848`), but not by one uninterrupted run, and two own checks fail; release 1.0 is not declared.** Run R12 started `make signoff` from an empty build folder at `857cc4c` as the release run and stopped in the repair stage after 2 h 29 min: after a pin lost its access (DRT-1231), the router's second attempt in the same session stuck at 81 violations. Each attempt now runs in a session of its own (`d1b0711`); the repair and final stages ran again (R12b) and routed clean at the second attempt, and `make signoff` on that build (R12c) signed off the base with setup +33.7 ps at SS and hold +4.7 ps at FF. Its ECO stopped in the repair stage (RSZ-3009, a hold buffer ahead of a frozen register at +3.3 ps of met hold); with the frozen-tree hold margin 0 (`326d848`) the ECO's repair, final stage, sign-off and checks ran again (R12d): the second revision is signed off at 800 MHz with the 625 and 680 ps budgets, 274 port buffers (0.45% of instances) and no clock cell touched. Open: the own clock report reads 84.8 ps of skew at SS in both revisions, against 80, because data macro D1's clock pin arrives 53.6 ps after the mean through the tree step's fixed feed; in the ECO the detailed router routed 9 clock nets again, which the frozen-tree rule forbids and the touched-instance report fails; and one uninterrupted `make signoff` from an empty build folder has not yet ended in SIGNOFF PASS with every own check passing.
+**Status: release 1.0, at commit `231fd53`, run R14.** One uninterrupted `make signoff` from an empty build folder at that commit (run R14, 14 threads, 2 h 34 min) built the base revision to GDS, made the second revision from its routed database by the ECO in `eco/`, and ended in SIGNOFF PASS for both `wimble_ahc` (28 checks) and `wimble_ahc_eco` (29 checks) in the modes `func` and `shift` at SS, TT and FF, with every own check of the project passing on both (scan shift, X after reset, clock insertion and skew with the macro clock pins, SLVT share, floorplan, and the ECO's touched-instance report). `make views` then wrote and checked the hand-off views of both revisions from that build. `signoff/pending` is empty. The commits after `231fd53` change only records and documents, not what the build reads. Run R13, at the same commit, was cut off by a machine shutdown during its ECO and settles nothing; its base figures equal R14's.
+
+What stays an estimate or a weakness: every timing and power figure through an SRAM rests on the typical-only placeholder SRAM views; the hold slack is small (+4.3 ps at TT, +4.7 ps at FF), and flat timing at a top can read hold inside a block a few ps worse than the block alone; the ECO's new signal wires keep only the default spacing to the frozen clock roots, whose own rule asks for double spacing; the ECO's repair stage had nothing to repair in R14, so its route under the held clock nets has not yet run on this design (the held route itself ran in the ECO route stage); and the detailed router's DRT-1231 stops (a pin without an access point, twice in the base's repair and once in the ECO route) are handled by routing again, not cured at their cause.
 
 ## Targets and results
 
@@ -12,22 +14,22 @@ Figures are from the runs named, each recorded under `runs/`. The SRAM views are
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Core clock at SS (0.63 V, 100 C) | 800 MHz, setup slack at least 0 | +33.7 ps with extracted parasitics, both modes (sign-off) | R12c |
-| Hold at SS and FF | slack at least 0 | +8.4 ps at SS, +9.1 ps at TT, +4.7 ps at FF, both modes (sign-off) | R12c |
-| Hit throughput | at least 400 M requests/s | 400.0 M/s (`FIGURE hit_mrps`) | bench `+test=workload` |
+| Core clock at SS (0.63 V, 100 C) | 800 MHz, setup slack at least 0 | +28.0 ps with extracted parasitics, both modes, both revisions (sign-off) | R14 |
+| Hold at SS, TT and FF | slack at least 0 | +5.3 ps at SS, +4.3 ps at TT, +4.7 ps at FF, both modes, both revisions (sign-off) | R14 |
+| Hit throughput | at least 400 M requests/s | 400.0 M/s (`FIGURE hit_mrps`) | R14, bench `+test=workload` |
 | Hit latency | at most 7 edges, request to descriptor | 6 edges in the workload | bench `+test=workload` |
-| Miss throughput | about 21 M/s at 32 entries and 1.5 us | 28.3 M/s at 43 entries and a 1,200-cycle fill | bench `+test=miss` |
-| Size | about 48,000 cells, `OUTSTANDING_FETCHES` 16 to 48 | 47,100 logic cells in the final netlist at 43 entries (sign-off) | R12c |
-| SLVT share | at most 25% of cells | 16.6% of 60,227 cells in the final database | R12c |
-| Clock insertion and skew | at most 350 ps and 80 ps at every corner | **missed at SS**: 292.9 ps and 84.8 ps at SS (latest sink data macro D1's clock pin), 214.7 ps and 75.8 ps at FF, with the final parasitics (own clock report); clock-pin slew 43.0 ps, limit 60 (sign-off) | R12c, R12d (second revision: 84.9 ps at SS) |
-| Starting utilization and outline | 53%, 1.6:1, long edges north and south, die at most 41,800 um2 | 52.91%, 255.4 x 159.8 um core (1.598:1), die 41,728 um2 | R12c floorplan check |
-| Pins, layers and ECO strip | sides of the plan, signals on M1 to M7, north half of the west edge free | all 1,360 pins on their edges in order, routing M2 to M7, no cell in the 5.4 um strip | R12c floorplan check |
-| Scan | full scan, nine chains | 10,157 scan flops on nine chains, every scan input buffered; a pattern shifted through every chain of the final netlist | R12c |
-| Static IR drop | at most 3% per rail | 1.48% (10.3 mV), worst rail (sign-off) | R12c |
-| DRC and LVS | no class of error beyond a stock block's | DRC passed, LVS passed (sign-off) | R12c |
-| Late I/O change (ECO) | both revisions signed off, at most 3% of instances touched, no clock cell touched, no clock net rerouted | SIGNOFF PASS for `wimble_ahc_eco` (setup +31.1 ps at SS, hold +3.3 ps at FF, 625/680 ps budgets applied, equivalence and frozen checks passed); 290 pins moved in order, 274 port buffers (0.45% of 60,227), no clock cell or sink touched; **missed**: the router routed 9 clock nets again (own touched report FAIL), and the tree's skew at SS is the base's 84.9 ps | R12d |
+| Miss throughput | about 21 M/s at 32 entries and 1.5 us | 28.3 M/s at 43 entries and a 1,200-cycle fill | R14, bench `+test=miss` |
+| Size | about 48,000 cells, `OUTSTANDING_FETCHES` 16 to 48 | 47,100 logic cells in the final netlist at 43 entries (sign-off) | R14 |
+| SLVT share | at most 25% of cells | 16.8% of 59,611 cells in the final database | R14 |
+| Clock insertion and skew | at most 350 ps and 80 ps at every corner | `clk`: mean 238.4 ps, latest 262.0 ps, skew 54.7 ps at SS; mean 160.5 ps, latest 190.5 ps, skew 52.1 ps at FF, macro clock pins included, with the final parasitics (own clock report), the same on both revisions; `apb_pclk` skew 37.7 and 23.2 ps; clock-pin slew 42.4 ps, limit 60 (sign-off) | R14 |
+| Starting utilization and outline | 53%, 1.6:1, long edges north and south, die at most 41,800 um2 | 52.91%, 255.4 x 159.8 um core (1.598:1), die 41,728 um2 | R14 floorplan check |
+| Pins, layers and ECO strip | sides of the plan, signals on M1 to M7, north half of the west edge free | all 1,360 pins on their edges in order, routing M2 to M7, no cell in the 5.4 um strip | R14 floorplan check |
+| Scan | full scan, nine chains | 10,157 scan flops on nine chains, every scan input buffered; a pattern shifted through every chain of the final netlist | R14 |
+| Static IR drop | at most 3% per rail | 1.48% (10.3 mV), worst rail (sign-off) | R14 |
+| DRC and LVS | no class of error beyond a stock block's | DRC passed, LVS passed (sign-off) | R14 |
+| Late I/O change (ECO) | both revisions signed off, at most 3% of instances touched, no clock cell touched, no clock net rerouted | SIGNOFF PASS for `wimble_ahc_eco` (setup +28.0 ps at SS, hold +4.3 ps at TT, 625/680 ps budgets applied, equivalence and frozen checks passed); 290 pins moved in order, 274 port buffers added (0.46% of 59,611), no cell of the base moved or resized; 0 of 1,275 clock-tree cells and 0 of 1,277 clock nets changed (own touched-instance report) | R14 |
 
-The bench passes all twelve runs on the RTL through `signoff`, with mutants caught 27 of 30 over all modules and 20 of 20 in control logic, and 99.2% of lines and 98.6% of branches covered (run R10). Two survivors change only the order in which waiting fetch requests leave, which the interface note leaves free. The third leaves two ways of each set without a scrub refresh, which shows only after a stamp wrap of 2^23 ticks; the long run `make bench-long` catches it in about 14 minutes, outside sign-off's time. `signoff run --early` on the placed database of R05 passes its sdc, constrained, exceptions and tap checks (45,386 timed endpoints, 18 exceptions).
+The bench passes all twelve runs on the RTL through `signoff`, with mutants caught 27 of 30 over all modules and 20 of 20 in control logic, and 99.2% of lines and 98.6% of branches covered (run R10; the same figures in R14's sign-off). Two survivors change only the order in which waiting fetch requests leave, which the interface note leaves free. The third leaves two ways of each set without a scrub refresh, which shows only after a stamp wrap of 2^23 ticks; the long run `make bench-long` catches it in about 14 minutes, outside sign-off's time. `signoff run --early` on the placed database of R05 passes its sdc, constrained, exceptions and tap checks (45,386 timed endpoints, 18 exceptions).
 
 The RTL, the testbench and `design.json` are frozen at commit `24b9b51`. Since then an RTL change needs a reason from a report, a review finding or a failing test, named in the run record that makes it.
 
