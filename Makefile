@@ -51,7 +51,7 @@ early: place
 FINAL_SPEF = $(FLOW_RESULTS)/6_final.spef
 
 # Each check is a target of its own, so that "make -k" runs every one of them when one fails.
-OWN_CHECKS = check-scan-shift check-x-after-reset check-clocks check-vt-share check-final-floorplan
+OWN_CHECKS = check-scan-shift check-x-after-reset check-clocks check-vt-share check-final-floorplan check-spares
 .PHONY: $(OWN_CHECKS)
 
 own-checks: $(OWN_CHECKS)
@@ -73,6 +73,9 @@ check-vt-share: final
 
 check-final-floorplan: final
 	python3 scripts/check_floorplan.py --odb $(FLOW_RESULTS)/6_final.odb --synth-netlist $(FLOW_RESULTS)/1_2_yosys.v --config flow/config.mk
+
+check-spares: final
+	python3 scripts/check_spares.py --odb $(FLOW_RESULTS)/6_final.odb --clusters $(FLOW_RESULTS)/spare_clusters.json --plan flow/spares.json
 
 # The whole sign-off of both revisions. The base's signoff runs beside its own checks and their failing cases, and
 # beside the ECO, which starts from the base's final database and then runs its own signoff and checks. Their output

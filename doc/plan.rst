@@ -844,6 +844,59 @@ The specification limits the static drop to 3% on each rail, which is 21 mV at t
 
 The via arrays above M6 get an explicit cut pitch, because the default arrays break the kit's spacing rules. The kit gives M8 and M9 no resistance, which stops the flow's drop analysis there, and the drop figure comes from sign-off.
 
+Spare cells
+-----------
+
+The base carries spare gates and flops, so that a functional fix found after the base layers are taped out can be made in metal only. We size them for the fixes that a block like this typically needs late: an enable or condition that changes, a compare widened by a few bits, a new select, a counter that must saturate or clear, and a few extra state bits. The set is about 1.5% of the logic cells, 700 of about 47,100.
+
+Each cluster holds 28 spares and two tie cells, all LVT like most of the logic:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Reason
+   * - NAND2x1
+     - 5
+     - The general gate. A changed enable or condition usually takes two or three, and any function can be built from it.
+   * - NOR2x1
+     - 4
+     - Conditions in the other polarity, clears and the reduction of a widened compare.
+   * - AOI22x1, OAI22x1
+     - 2 each
+     - A 2:1 select, or an AND-OR condition, in one cell with an inverter.
+   * - XNOR2x1
+     - 4
+     - One bit each of a compare widened by up to four bits.
+   * - XOR2x1
+     - 1
+     - A parity bit or a toggle.
+   * - INVx2
+     - 4
+     - Polarity and select complements.
+   * - BUFx2
+     - 2
+     - Repowering or a hold delay on a rerouted net.
+   * - SDFHx1
+     - 4
+     - Extra state bits, a saturation flag or a retimed condition.
+   * - TIELOx1
+     - 2
+     - Ties every spare input low, about 32 pins each.
+
+Clusters sit on a grid of 8 columns by 4 rows over the core, a pitch of 31.7 by 39.6 um, so that a register midway between four points is about 25 um from the nearest. A point that falls in a keep-out moves to the nearest spot where its 7 by 2 um footprint is clear, and it is dropped when that spot lies within 12 um of a cluster already placed. The keep-outs are the macros with a 2 um halo, the placement blockages (the west-edge ECO strip and the slivers between macros), and the clock gap between T1 and T2 up to the top of the tag row. On the data row the points move into the data channels or down to the band's north edge. This leaves 25 clusters, 700 spares and 50 tie cells. Five clusters land in the band, which adds about 21 um2 there, 0.4% of its free area.
+
+A spare flop needs a clock that a metal-only change can give it without touching the frozen tree. We considered three ways:
+
+- On an ungated leaf from the start. The flops are connected to ``clk`` before the tree is built, so the tree builder balances them like any other register. A fix uses only D and QN. The cost is 100 more sinks, their share of the clock power, and a constant load on the leaves.
+- Clock pin tied. Nothing is spent on the clock, but a fix must connect the pin to a leaf net, which changes a routed clock net and its balance after sign-off.
+- On a gated leaf. The flop is clocked only while that gate's enable is on, which rarely suits the fix.
+
+We use the first. Every spare input, the flops' D, SI and SE included, is tied low by the cluster's tie cells, every output is left open, and the spare flops are in no scan chain. A flop used by a fix therefore stays out of scan unless the chain is also changed in metal. The gates, tie cells and tie nets are dont_touch, so that no repair step resizes, removes or buffers them. The flops are not, because a dont_touch flop stops the tree builder.
+
+The spares are added by a flow step after global placement, after the scan chains are stitched, and are legalized with the rest. An own check reads the final database of each revision and reports the spares by kind and by cluster, the logic cells with and without them, and the largest distance from any register to its nearest complete cluster. It fails on a missing or incomplete cluster, an output that is connected, an input that is not tied, and a register more than 30 um from a complete cluster.
+
 The late I/O change
 -------------------
 

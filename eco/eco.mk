@@ -26,7 +26,7 @@ ECO_ROUTE_ORFS = $(ORFS) FLOW_VARIANT=eco NUM_CORES=$(ECO_ROUTE_CORES)
 ECO_ENV  = ECO_SDC=$(ECO_SDC) ECO_STRIP_WIDTH=$(ECO_STRIP_WIDTH) ECO_FILL_MARGIN=$(ECO_FILL_MARGIN) \
            ECO_PORT_BUFFER=$(ECO_PORT_BUFFER)
 
-.PHONY: eco eco-checks eco-touched eco-floorplan eco-clocks eco-negative eco-signoff clean_eco
+.PHONY: eco eco-checks eco-touched eco-floorplan eco-clocks eco-spares eco-negative eco-signoff clean_eco
 
 eco: $(ECO_RESULTS)/6_final.gds
 
@@ -59,7 +59,7 @@ $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/5_route.odb $(FLOW_DIR)/final_pre.tcl
 
 # OWN CHECKS
 # Each fails on a miss, and make -k runs the other one as well.
-eco-checks: eco-touched eco-floorplan eco-clocks
+eco-checks: eco-touched eco-floorplan eco-clocks eco-spares
 
 eco-touched: eco
 	$(ECO_PROJECT)/scripts/touched_instances.py --base $(ECO_BASE) --eco $(ECO_RESULTS)/6_final.odb
@@ -74,6 +74,11 @@ eco-clocks: eco flow_vars
 	. $(FLOW_VARS) && ODB_FILE=$(ECO_RESULTS)/6_final.odb SDC_FILE=$(ECO_RESULTS)/6_final.sdc \
 	  SLOW_SPEF_FILE=$(ECO_RESULTS)/6_final.spef FAST_SPEF_FILE=$(ECO_RESULTS)/6_final.spef \
 	  CLOCK_REPORT_CLOCKS="clk apb_pclk" openroad -exit -no_init -threads 4 $(ECO_PROJECT)/scripts/clock_report.tcl
+
+# The ECO keeps every spare of the base, complete and unused.
+eco-spares: eco
+	$(ECO_PROJECT)/scripts/check_spares.py --odb $(ECO_RESULTS)/6_final.odb --clusters $(FLOW_RESULTS)/spare_clusters.json \
+	  --plan $(FLOW_DIR)/spares.json
 
 eco-negative: eco
 	$(ECO_PROJECT)/tests/cases/eco_touched/run.sh $(ECO_BASE) $(ECO_CHECKS)/touched_negative

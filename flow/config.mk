@@ -56,7 +56,7 @@ export WIMBLE_SETUP_MARGIN = $(SETUP_SLACK_MARGIN)
 # PLACEMENT
 export PLACE_DENSITY         = 0.62
 export GPL_ROUTABILITY_DRIVEN = 0
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place_post.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_post.tcl
 
 # CLOCK TREE

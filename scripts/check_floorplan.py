@@ -257,7 +257,9 @@ def main():
            f"flow routes signals on {bottom} to {top}" + (f", {len(above)} nets above M7" if above else ""))
 
     # SCAN CHAINS
-    scan_flops = [inst for inst in block.getInsts() if inst.getMaster().getName().startswith("SDF")]
+    # Spare flops stay out of the chains.
+    scan_flops = [inst for inst in block.getInsts()
+                  if inst.getMaster().getName().startswith("SDF") and not inst.getName().startswith("spare_c")]
     if args.before_scan:
         report("scan", not scan_flops, f"no scan flops expected, {len(scan_flops)} found")
     else:

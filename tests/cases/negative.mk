@@ -5,14 +5,15 @@ SCAN_CHAINS ?= $(FLOW_RESULTS)/scan_chains.json
 CLOCK_ODB ?= $(FLOW_RESULTS)/4_cts.odb
 CLOCK_SDC ?= $(FLOW_RESULTS)/4_cts.sdc
 VT_ODB ?= $(FLOW_RESULTS)/6_final.odb
+SPARES_ODB ?= $(FLOW_RESULTS)/6_final.odb
 FLOW_VARS ?= build/flow/objects/asap7/wimble_ahc/base/vars.sh
 OPENROAD_CHECK = openroad -exit -no_init -threads 4
 
-.PHONY: negative scan-shift-negative x-after-reset-negative clock-report-negative vt-share-negative
+.PHONY: negative scan-shift-negative x-after-reset-negative clock-report-negative vt-share-negative spares-negative
 
 # Each target passes only when its check reports a mismatch (exit status 1).
 # A check that cannot run exits with 2, which fails the target too.
-negative: scan-shift-negative x-after-reset-negative clock-report-negative vt-share-negative
+negative: scan-shift-negative x-after-reset-negative clock-report-negative vt-share-negative spares-negative
 
 # SCAN SHIFT: two neighbours of chain 0 swapped in the chain file
 scan-shift-negative:
@@ -53,3 +54,7 @@ vt-share-negative:
 	ODB_FILE=$(VT_ODB) BAD_ODB_FILE=$(NEGATIVE_DIR)/slvt_swap.odb $(OPENROAD_CHECK) tests/cases/slvt_swap.tcl
 	ODB_FILE=$(NEGATIVE_DIR)/slvt_swap.odb $(OPENROAD_CHECK) scripts/vt_share.tcl > $(NEGATIVE_DIR)/vt_share.log; \
 	  status=$$?; cat $(NEGATIVE_DIR)/vt_share.log; test $$status -eq 1 && grep -q 'VT SHARE FAIL' $(NEGATIVE_DIR)/vt_share.log
+
+# SPARES: one spare removed and the output of another connected
+spares-negative:
+	tests/cases/spares_broken/run.sh $(SPARES_ODB) $(FLOW_RESULTS)/spare_clusters.json flow/spares.json $(NEGATIVE_DIR)/spares_broken
