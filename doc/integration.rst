@@ -258,6 +258,17 @@ Scan
 - ``scan_en`` is common to all chains. It must be 0 in functional mode and 1 in shift, where both clocks run at 100 MHz and every gated clock runs.
 - Shift needs no reset control, because the logic has only synchronous resets.
 - Chains are stitched after global placement in placement order and balanced. The stitch step writes each chain's order to ``scan_chains.json`` beside the results.
+- The spare flops (below) are in no chain.
+
+Spare cells
+-----------
+
+The base carries 25 clusters of spare cells for a fix in metal only. Each holds five NAND2x1, four NOR2x1, two AOI22x1, two OAI22x1, four XNOR2x1, one XOR2x1, four INVx2, two BUFx2 and four SDFHx1, all LVT, with two TIELOx1 that tie every input low. The step that places them writes each cluster's name and site to ``spare_clusters.json`` beside the results. The clusters stand on a grid of about 32 by 40 um, so that every register has a complete cluster within 30 um.
+
+- The cells are named ``spare_cNN_KIND_I`` (for example ``spare_c07_NAND2_3``), the tie cells ``spare_cNN_tie_I`` and their nets ``spare_cNN_low_I``.
+- The gates, tie cells and tie nets are dont_touch, which must be cleared on the cells that a fix uses before they can be connected.
+- The spare flops hang on ungated leaves of ``clk`` and are balanced with the other registers. A fix connects only D and QN, with SE and SI left tied, so that the clock tree stays as it is. A spare flop that a fix uses is not scanned.
+- A fix reroutes only the nets that it changes, with the clock nets held as they are, as the I/O ECO does in ``eco/route.tcl``.
 
 Status
 ------
