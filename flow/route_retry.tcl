@@ -3,9 +3,10 @@
 # their wires, and keeps the other wires unless a violation lies on them.
 #
 # The router runs in a child session (route_session.tcl) on a written copy of the design, which also puts the fill
-# back and writes the routed database. An untouched net next to a changed one can lose its pin access (DRT-1231):
-# the router reports it and stops at the end of its pass. In R12 a second detailed_route in the same session then
-# stuck at 81 violations for 60 passes, clock nets among them, so every attempt now starts in a fresh session from
+# back and writes the routed database. A kept wire that was cut inside one of its own pins stops the router on
+# DRT-1231 (see CUT WIRES ON PINS below), so such nets lose their wires before the first attempt. Should the router
+# still name a pin without access, it stops at the end of its pass. In R12 a second detailed_route in the same session
+# then stuck at 81 violations for 60 passes, clock nets among them, so every attempt now starts in a fresh session from
 # the design as the caller left it. Before the second attempt the wires of the nets on those pins are destroyed as
 # well; before the third, every signal net outside the clock tree is routed again from its global route. A clock
 # pin without access stops the stage when the tree is frozen.
@@ -23,6 +24,87 @@ proc destroy_wires {nets} {
         }
     }
     return $count
+}
+
+# CUT WIRES ON PINS
+# The router cuts a wire where it crosses the edge of a worker, and the two pieces meet at the edge with truncated ends.
+# A router that later reads such a wire finds the net's pins at the truncated ends of its pieces. When the cut lies
+# inside one of the net's own pins, the worker on either side of that edge picks up the pin, and the worker on the
+# side with none of the pin's access points stops on DRT-1231. The scan-enable pin of the SDFH flops is a 1 um bar on
+# M2 without an access point within about 30 nm of either end, and every worker edge lies on a gcell line.
+proc nets_cut_on_pins {block frozen_clock} {
+    set grid [$block getGCellGrid]
+    if {$grid eq "NULL"} {
+        utl::error FLW 839 "No gcell grid to find wires cut on their pins."
+    }
+    set lines_x [dict create]
+    set lines_y [dict create]
+    foreach x [$grid getGridX] {
+        dict set lines_x $x 1
+    }
+    foreach y [$grid getGridY] {
+        dict set lines_y $y 1
+    }
+    set nets {}
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [set wire [$net getWire]] eq "NULL"} continue
+        if {$frozen_clock && [$net getSigType] eq "CLOCK"} continue
+        set cuts {}
+        set decoder [odb::dbWireDecoder]
+        $decoder begin $wire
+        while {[set opcode [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+            if {$opcode == $::odb::dbWireDecoder_POINT_EXT} {
+                lassign [$decoder getPoint_ext] x y extension
+                if {$extension == 0 && ([dict exists $lines_x $x] || [dict exists $lines_y $y])} {
+                    lappend cuts [list [[$decoder getLayer] getName] $x $y]
+                }
+            }
+        }
+        if {![llength $cuts]} continue
+        foreach iterm [$net getITerms] {
+            if {[cut_on_pin $iterm $cuts]} {
+                lappend nets $net
+                break
+            }
+        }
+    }
+    return $nets
+}
+
+# Whether one of the cuts lies on a shape of the pin on its own layer. Only standard cells are turned by 0 or 180
+# degrees or mirrored; a macro pin is tested against its placed shapes' bounding box.
+proc cut_on_pin {iterm cuts} {
+    set inst [$iterm getInst]
+    set orient [$inst getOrient]
+    set width [[$inst getMaster] getWidth]
+    set height [[$inst getMaster] getHeight]
+    lassign [$inst getLocation] left bottom
+    foreach mpin [[$iterm getMTerm] getMPins] {
+        foreach box [$mpin getGeometry] {
+            if {[set layer [$box getTechLayer]] eq "NULL"} continue
+            if {$orient ni {R0 MX MY R180}} {
+                set placed [$iterm getBBox]
+                lassign [list [$placed xMin] [$placed yMin] [$placed xMax] [$placed yMax]] low_x low_y high_x high_y
+            } else {
+                lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] low_x low_y high_x high_y
+                if {$orient in {MY R180}} {
+                    lassign [list [expr {$width - $high_x}] [expr {$width - $low_x}]] low_x high_x
+                }
+                if {$orient in {MX R180}} {
+                    lassign [list [expr {$height - $high_y}] [expr {$height - $low_y}]] low_y high_y
+                }
+                lassign [list [expr {$low_x + $left}] [expr {$low_y + $bottom}] [expr {$high_x + $left}] \
+                    [expr {$high_y + $bottom}]] low_x low_y high_x high_y
+            }
+            foreach cut $cuts {
+                lassign $cut cut_layer x y
+                if {$cut_layer eq [$layer getName] && $x >= $low_x && $x <= $high_x && $y >= $low_y && $y <= $high_y} {
+                    return 1
+                }
+            }
+        }
+    }
+    return 0
 }
 
 # Pins that the router named as having no access point, from its output.
@@ -218,6 +300,12 @@ proc finish_routed_design {output} {
 # Returns the number of attempts.
 proc detailed_route_with_retry {arguments frozen_clock checkpoint output {post_tcl ""}} {
     set block [ord::get_db_block]
+
+    # Nets cut inside their own pins are routed again from their guides. A held clock net is left alone, since the
+    # router does not read a special net's pins.
+    set cut [nets_cut_on_pins $block $frozen_clock]
+    utl::info FLW 838 "[destroy_wires $cut] nets cut inside their own pins unrouted before the first attempt."
+
     for {set attempt 1} {1} {incr attempt} {
         write_db $checkpoint
         set pins_file $checkpoint.pins
