@@ -26,7 +26,7 @@ ECO_ROUTE_ORFS = $(ORFS) FLOW_VARIANT=eco NUM_CORES=$(ECO_ROUTE_CORES)
 ECO_ENV  = ECO_SDC=$(ECO_SDC) ECO_STRIP_WIDTH=$(ECO_STRIP_WIDTH) ECO_FILL_MARGIN=$(ECO_FILL_MARGIN) \
            ECO_PORT_BUFFER=$(ECO_PORT_BUFFER)
 
-.PHONY: eco eco-checks eco-touched eco-floorplan eco-clocks eco-spares eco-negative eco-signoff clean_eco
+.PHONY: eco eco-checks eco-touched eco-floorplan eco-clocks eco-spares eco-clock-spacing eco-negative eco-signoff clean_eco
 
 eco: $(ECO_RESULTS)/6_final.gds
 
@@ -59,7 +59,7 @@ $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/5_route.odb $(FLOW_DIR)/final_pre.tcl
 
 # OWN CHECKS
 # Each fails on a miss, and make -k runs the other one as well.
-eco-checks: eco-touched eco-floorplan eco-clocks eco-spares
+eco-checks: eco-touched eco-floorplan eco-clocks eco-spares eco-clock-spacing
 
 eco-touched: eco
 	$(ECO_PROJECT)/scripts/touched_instances.py --base $(ECO_BASE) --eco $(ECO_RESULTS)/6_final.odb
@@ -75,6 +75,10 @@ eco-clocks: eco flow_vars
 	  SLOW_SPEF_FILE=$(ECO_RESULTS)/6_final.spef FAST_SPEF_FILE=$(ECO_RESULTS)/6_final.spef \
 	  CLOCK_REPORT_CLOCKS="clk apb_pclk" openroad -exit -no_init -threads 4 $(ECO_PROJECT)/scripts/clock_report.tcl
 
+# Spacing of the signal wires that the ECO routed to the clock wires that carry the tree's non-default rule
+eco-clock-spacing: eco
+	$(ECO_PROJECT)/scripts/check_clock_spacing.py --odb $(ECO_RESULTS)/6_final.odb --base $(ECO_BASE)
+
 # The ECO keeps every spare of the base, complete and unused.
 eco-spares: eco
 	$(ECO_PROJECT)/scripts/check_spares.py --odb $(ECO_RESULTS)/6_final.odb --clusters $(FLOW_RESULTS)/spare_clusters.json \
@@ -84,6 +88,7 @@ eco-negative: eco
 	$(ECO_PROJECT)/tests/cases/eco_touched/run.sh $(ECO_BASE) $(ECO_CHECKS)/touched_negative
 	$(ECO_PROJECT)/tests/cases/eco_floorplan/run.sh $(ECO_RESULTS)/6_final.odb $(FLOW_RESULTS)/1_2_yosys.v $(ECO_BASE) \
 	  $(ECO_CHECKS)/floorplan_negative
+	$(ECO_PROJECT)/tests/cases/eco_clock_spacing/run.sh $(ECO_RESULTS)/6_final.odb $(ECO_BASE) $(ECO_CHECKS)/clock_spacing_negative
 
 # SIGN-OFF
 eco-signoff: eco

@@ -219,11 +219,139 @@ proc add_special_rectangle {swire layer left bottom right top} {
     }
 }
 
-# Makes every routed clock net special, and returns what release_clock_wires needs: each net's wire, its opcodes and
-# its guides.
+# CLOCK RULE FENCES
+# The router keeps only the layer's spacing to a special wire, while the tree's roots carry a non-default rule with a
+# wider spacing. Each held net with a rule is therefore fenced: on every layer where the rule's spacing exceeds the
+# layer's, a routing obstruction as wide as the difference runs along each side of each shape that the router wrote
+# under the rule, so that the layer's spacing to the fence adds up to the rule's spacing to the wire. The fences are
+# strips of that width rather than one bloated rectangle, because the kit measures an obstruction at its own width
+# (USEMINSPACING OBS OFF) and asks a shape wider than the layer's minimum for three times the spacing from M4 up.
+# Paths written without the rule get no fence. They are the tapered ends at the pins, where the router keeps the
+# layer's spacing in the base as well. On M2 and M3 a strip over another net's cell pin is left out too, since it can
+# take that pin's access (DRT-1231). cells maps each square of fence_grid database units to the standard cells on it.
+set ::fence_grid 5000
+
+proc fence_clock_rule {net wire cells} {
+    set block [ord::get_db_block]
+    set rule [$net getNonDefaultRule]
+    set shapes {}
+    set iterator [odb::dbWirePathItr]
+    set path [odb::dbWirePath]
+    set path_shape [odb::dbWirePathShape]
+    $iterator begin $wire
+    while {[$iterator getNextPath $path]} {
+        set ruled [expr {[$path cget -rule] ne "NULL"}]
+        while {[$iterator getNextShape $path_shape]} {
+            if {!$ruled} continue
+            set shape [$path_shape cget -shape]
+            if {![$shape isVia]} {
+                set box [$shape getBox]
+                lappend shapes [list [$shape getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                continue
+            }
+            set via [$shape getTechVia]
+            if {$via eq "NULL"} {
+                set via [$shape getVia]
+            }
+            set point [$path_shape cget -point]
+            foreach box [$via getBoxes] {
+                lappend shapes [list [$box getTechLayer] [expr {[$point getX] + [$box xMin]}] \
+                    [expr {[$point getY] + [$box yMin]}] [expr {[$point getX] + [$box xMax]}] \
+                    [expr {[$point getY] + [$box yMax]}]]
+            }
+        }
+    }
+
+    # Patches under the rule, which the path iterator skips
+    set patches [wire_patches $wire]
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    set ruled 0
+    while {[set opcode [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+        if {$opcode in [list $::odb::dbWireDecoder_PATH $::odb::dbWireDecoder_JUNCTION $::odb::dbWireDecoder_SHORT \
+                            $::odb::dbWireDecoder_VWIRE]} {
+            set ruled 0
+        } elseif {$opcode == $::odb::dbWireDecoder_RULE} {
+            set ruled 1
+        } elseif {$opcode == $::odb::dbWireDecoder_POINT || $opcode == $::odb::dbWireDecoder_POINT_EXT} {
+            lassign [$decoder getPoint] x y
+        } elseif {$opcode == $::odb::dbWireDecoder_RECT} {
+            set patches [lassign $patches patch]
+            if {$ruled} {
+                lassign $patch left bottom right top
+                lappend shapes [list [$decoder getLayer] [expr {$x + $left}] [expr {$y + $bottom}] \
+                    [expr {$x + $right}] [expr {$y + $top}]]
+            }
+        }
+    }
+
+    set fences {}
+    set over_pins 0
+    foreach shape $shapes {
+        lassign $shape layer left bottom right top
+        if {[$layer getType] ne "ROUTING"} continue
+        set layer_rule [$rule getLayerRule $layer]
+        if {$layer_rule eq "NULL"} continue
+        set spacing [$layer getSpacing]
+        set extra [expr {[$layer_rule getSpacing] - $spacing}]
+        if {$extra <= 0} continue
+        foreach strip [list \
+            [list [expr {$left - $extra}] [expr {$bottom - $extra}] $left [expr {$top + $extra}]] \
+            [list $right [expr {$bottom - $extra}] [expr {$right + $extra}] [expr {$top + $extra}]] \
+            [list $left [expr {$bottom - $extra}] $right $bottom] \
+            [list $left $top $right [expr {$top + $extra}]]] {
+            lassign $strip strip_left strip_bottom strip_right strip_top
+            set over_pin 0
+            if {[$layer getRoutingLevel] <= 3} {
+                for {set column [expr {($strip_left - $spacing) / $::fence_grid}]} \
+                    {$column <= ($strip_right + $spacing) / $::fence_grid} {incr column} {
+                    for {set row [expr {($strip_bottom - $spacing) / $::fence_grid}]} \
+                        {$row <= ($strip_top + $spacing) / $::fence_grid} {incr row} {
+                        if {![dict exists $cells $column,$row]} continue
+                        foreach inst [dict get $cells $column,$row] {
+                            foreach iterm [$inst getITerms] {
+                                set pin_net [$iterm getNet]
+                                if {$pin_net eq "NULL" || $pin_net eq $net || [$pin_net getSigType] in {POWER GROUND}} {
+                                    continue
+                                }
+                                set pin [$iterm getBBox]
+                                if {[$pin xMin] < $strip_right + $spacing && $strip_left - $spacing < [$pin xMax]
+                                    && [$pin yMin] < $strip_top + $spacing && $strip_bottom - $spacing < [$pin yMax]} {
+                                    set over_pin 1
+                                }
+                            }
+                        }
+                    }
+                }
+            }
+            if {$over_pin} {
+                incr over_pins
+            } else {
+                lappend fences [odb::dbObstruction_create $block $layer {*}$strip]
+            }
+        }
+    }
+    return [list $fences $over_pins]
+}
+
+# Makes every routed clock net special, and returns what release_clock_wires needs: each net's wire, its opcodes, its
+# guides and the fences of its rule.
 proc hold_clock_wires {} {
     set held [dict create]
     set shapes 0
+    set fenced 0
+    set fence_count 0
+    set over_pins 0
+    set cells [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isCore]} continue
+        set box [$inst getBBox]
+        for {set column [expr {[$box xMin] / $::fence_grid}]} {$column <= [$box xMax] / $::fence_grid} {incr column} {
+            for {set row [expr {[$box yMin] / $::fence_grid}]} {$row <= [$box yMax] / $::fence_grid} {incr row} {
+                dict lappend cells $column,$row $inst
+            }
+        }
+    }
     foreach net [[ord::get_db_block] getNets] {
         if {[$net getSigType] ne "CLOCK" || [$net isSpecial]} {
             continue
@@ -239,23 +367,36 @@ proc hold_clock_wires {} {
             list [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isCongested] [$guide isJumper] \
                 [$guide isConnectedToTerm]
         }]
-        dict set held $net [list $wire [wire_opcodes $wire] $guides]
+        set opcodes [wire_opcodes $wire]
         incr shapes [copy_to_special_wire $net]
+        set fences {}
+        if {[$net getNonDefaultRule] ne "NULL"} {
+            lassign [fence_clock_rule $net $wire $cells] fences left_out
+            incr fenced
+            incr fence_count [llength $fences]
+            incr over_pins $left_out
+        }
         $wire detach
         $net clearGuides
         foreach iterm [$net getITerms] {
             $iterm clearPrefAccessPoints
         }
         $net setSpecial
+        dict set held $net [list $wire $opcodes $guides $fences]
     }
     utl::info FLW 835 "[dict size $held] clock nets held as special nets with $shapes shapes."
+    utl::info FLW 840 "$fenced clock nets with a non-default rule fenced by $fence_count obstructions,\
+        $over_pins left out over cell pins."
     return $held
 }
 
 proc release_clock_wires {held} {
     set changed {}
     dict for {net kept} $held {
-        lassign $kept wire opcodes guides
+        lassign $kept wire opcodes guides fences
+        foreach fence $fences {
+            odb::dbObstruction_destroy $fence
+        }
         foreach swire [$net getSWires] {
             odb::dbSWire_destroy $swire
         }

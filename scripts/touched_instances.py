@@ -60,7 +60,7 @@ def wiring(net):
     wire = net.getWire()
     if wire is None:
         return ()
-    return tuple((wire.getOpcode(index), wire.getData(index)) for index in range(wire.count()))
+    return tuple((wire.getOpcode(index), wire.getData(index)) for index in range(wire.length()))
 
 
 def connections(net):
