@@ -225,7 +225,8 @@ def check_chains(chains, ports, cells):
             elif flop in seen:
                 problems.append(f"{flop} is on chains {seen[flop]} and {chain['chain']}")
             seen[flop] = chain["chain"]
-    scan_flops = {name for name, cell in cells.items() if cell.startswith("SDFH")}
+    # Spare flops stay out of the chains until a metal fix uses them.
+    scan_flops = {name for name, cell in cells.items() if cell.startswith("SDFH") and not name.startswith("spare_c")}
     plain_flops = sorted(name for name, cell in cells.items() if re.match(r"(DFF|SDFL)", cell))
     unchained = sorted(scan_flops - set(seen))
     if unchained:

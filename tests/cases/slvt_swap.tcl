@@ -3,6 +3,9 @@ set db [ord::get_db]
 # SLVT TWINS
 set swapped 0
 foreach inst [[ord::get_db_block] getInsts] {
+  if { [$inst isDoNotTouch] } {
+    continue
+  }
   set name [[$inst getMaster] getName]
   if { ![regexp {^(.+_ASAP7_75t_)(L|R)$} $name -> stem] } {
     continue
