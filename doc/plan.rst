@@ -581,7 +581,7 @@ The flow repairs with estimated parasitics until global route, and sign-off time
   - setup keeps 25 ps for the nets that are routed again. On R10's database sign-off's setup at SS stood 11.1 ps under the stage's own figure (+2.4 against +13.5 ps). The cause was the flow's SDC: the extra hold uncertainty on the SRAM clock pins replaced the clock's uncertainty there, setup included, so the flow timed the SRAM inputs 35 ps too kindly. The SDC now sets both at those pins;
   - hold works to 5 ps, as after global route, since only the nets that are routed again carry estimates;
   - the design repair runs only when the extracted parasitics break a slew, capacitance or fanout limit. On R10's database its 20% margins, set for the step from estimates to extraction, added 36 buffers on nets that broke no limit once extracted;
-  - with no cell changed, the routed database stands and the router does not run. Otherwise the wires of the changed nets are destroyed and the router runs on the whole design, keeping the other wires. An untouched pin next to a change can lose its access (DRT-1231); its net is then unrouted too and the router runs again, and if that fails as well, every signal net outside the clock tree is routed again from its global route.
+  - with no cell changed, the routed database stands and the router does not run. Otherwise the wires of the changed nets are destroyed and the router runs on the whole design, keeping the other wires. The router cuts every wire at the edges of its workers, and a kept wire whose cut falls inside one of its own pins stops the next router on DRT-1231 when the worker on one side of the cut holds none of the pin's access points (the SDFH scan-enable bar, run R15a). Such nets are unrouted before the first attempt as well. Should a pin still lose its access, its net is unrouted and the router runs again, and if that fails as well, every signal net outside the clock tree is routed again from its global route.
 
 Timing budgets
 --------------
@@ -913,6 +913,7 @@ The base layout prepares for it:
 The ECO moves the ``fill_`` pins in the same order, so that the pin nearest the north-west corner stays nearest it, lifts the keep-out strip, reroutes the fill nets and buffers them. It keeps to these limits:
 
 - The clock tree is frozen. No clock buffer is added, moved or resized, and insertion delay and skew keep to the limits above.
+- The new and rerouted signal wires keep the clock roots' non-default spacing. While the ECO routes, the clock nets are held as fixed shapes, and each wire under the rule is fenced by obstructions as wide as the rule's extra spacing.
 - The SRAMs and the pins on the other edges stay where they are.
 - At most 3% of the standard-cell instances are added or moved, about 1,600 of some 55,000 after hold repair (estimate). The ECO needs about 290 port buffers and a few resized drivers.
 
