@@ -195,3 +195,39 @@ Each run that decided something has a record in this folder. Slacks are at the s
      - 0
      - 8,588
      - SIGNOFF PASS for ``wimble_ahc`` (28 checks) and ``wimble_ahc_eco`` (29 checks), every own check passing on both; skew 54.7 ps at SS, 52.1 at FF; ECO: 274 cells added (0.46%), 0 clock nets changed; 2 h 34 min
+   * - R15a
+     - final stage, repeat of R14 at ``ff76269``
+     - +28.0
+     - 0
+     - +4.7
+     - 0
+     - 0
+     - 8,588
+     - R14's figures at every stage; DRT-1231 read at its cause (wires cut inside their own pins)
+   * - R15b
+     - global route, spares at ``19d1b69``
+     - +25.1
+     - 0
+     - +5.0
+     - 0
+     - 
+     - 
+     - spares cost 8.9 ps of skew on the placement estimate after the tree
+   * - R15c
+     - ECO route on R15a, fences at ``b6e693a``
+     - 
+     - 
+     - 
+     - 0
+     - 0
+     - 
+     - clean at attempt 1, 1,277 clock nets unchanged, every ECO wire at the clock rule's spacing or more
+   * - R15
+     - ``make signoff`` at ``b6e693a``
+     - +26.2
+     - 0
+     - +4.4
+     - 0
+     - 0
+     - 8,812
+     - SIGNOFF PASS for both revisions; scan shift and the SLVT negative case failed on the spares (fixed at ``f506773``); not the release; 2 h 37 min

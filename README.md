@@ -2,11 +2,20 @@
 
 Wimble-AHC is the address-handle cache of one datagram send slice of an 800G scale-out NIC. It takes unreliable-datagram work requests from the send-queue scheduler, looks up each request's address handle in a 4-way, 1,024-entry cache and sends a 768-bit RoCEv2 header descriptor to the packet builder. Misses fetch the path state from host memory through the DMA engine, and later requests of the same send queue wait behind them in order. The block is built flat in ASAP7 at 800 MHz, with ten SRAMs and about 48,000 logic cells.
 
-![Routed layout, run R14 (base revision): macros grey, wires on M2 (light blue), M3 (green), M4 (orange), M5 (red), M6 (purple) and M7 (dark blue), the clock-gap blockage and the ECO strip along the west edge pink, pins orange](runs/img/r14_routed.png)
+![Routed layout, run R15 (base revision): macros grey, wires on M2 (light blue), M3 (green), M4 (orange), M5 (red), M6 (purple) and M7 (dark blue), the clock-gap blockage and the ECO strip along the west edge pink, pins orange](runs/img/r15_base.png)
 
-**Status: release 1.0, at commit `231fd53`, run R14.** One uninterrupted `make signoff` from an empty build folder at that commit (run R14, 14 threads, 2 h 34 min) built the base revision to GDS, made the second revision from its routed database by the ECO in `eco/`, and ended in SIGNOFF PASS for both `wimble_ahc` (28 checks) and `wimble_ahc_eco` (29 checks) in the modes `func` and `shift` at SS, TT and FF, with every own check of the project passing on both (scan shift, X after reset, clock insertion and skew with the macro clock pins, SLVT share, floorplan, and the ECO's touched-instance report). `make views` then wrote and checked the hand-off views of both revisions from that build. `signoff/pending` is empty. The commits after `231fd53` change only records and documents, not what the build reads. Run R13, at the same commit, was cut off by a machine shutdown during its ECO and settles nothing; its base figures equal R14's.
+**Status: release 1.0, at commit `231fd53`, run R14; release 1.1 in its release run.** Release 1.0 is one uninterrupted `make signoff` from an empty build folder at `231fd53` (run R14, 14 threads, 2 h 34 min). It ended in SIGNOFF PASS for `wimble_ahc` (28 checks) and `wimble_ahc_eco` (29 checks) in the modes `func` and `shift` at SS, TT and FF, with every own check passing on both revisions, and `make views` wrote and checked the hand-off views of both. It stays buildable from its commit.
 
-What stays an estimate or a weakness: every timing and power figure through an SRAM rests on the typical-only placeholder SRAM views; the hold slack is small (+4.3 ps at TT, +4.7 ps at FF), and flat timing at a top can read hold inside a block a few ps worse than the block alone; the ECO's new signal wires keep only the default spacing to the frozen clock roots, whose own rule asks for double spacing; the ECO's repair stage had nothing to repair in R14, so its route under the held clock nets has not yet run on this design (the held route itself ran in the ECO route stage); and the detailed router's DRT-1231 stops (a pin without an access point, twice in the base's repair and once in the ECO route) are handled by routing again, not cured at their cause.
+Release 1.1 adds 25 clusters of spare cells to the base for metal-only fixes, holds the ECO's new wires to the clock roots' non-default spacing, and removes the cause of the router's DRT-1231 stops. Run R15, `make signoff` from an empty build folder at `b6e693a`, ended in SIGNOFF PASS for `wimble_ahc` (28 checks) and `wimble_ahc_eco` (29 checks), with setup +26.2 ps at SS and hold +4.4 ps at FF on both revisions. Two own checks of the base failed in it because they did not yet know the spares: the scan shift simulation required the 100 spare flops on a chain, and the negative case of the SLVT check tried to change the master of a dont_touch spare. Both are corrected at `f506773` and pass on R15's build, and every other own check passed on both revisions. R15 is therefore not the release. Run R16, the same `make signoff` at `6d9e7fc`, is the release run of 1.1; until it is recorded, release 1.0 is the last release. `signoff/pending` is empty.
+
+What stays an estimate or a weakness:
+
+- Every timing and power figure through an SRAM rests on the typical-only placeholder SRAM views.
+- The hold slack is small (+4.4 ps at FF in R15), and flat timing at a top can read hold inside a block a few ps worse than the block alone.
+- The spare flops sit on ungated leaves of `clk`. In R15 they raised the clock skew at SS from R14's 54.7 ps to 71.6 ps and the clock-pin slew from 42.4 to 53.5 ps, both inside the specification's limits (80 ps and 60 ps), and setup at SS fell from +28.0 to +26.2 ps, because tag macro T0's clock now arrives 74 ps after the register that its read data reaches.
+- The rtl check is not a full proof. It proved 32,194 of 33,178 compare points and left 984 to 64 random runs of 20,000 cycles, which found no difference. Each of the 984 has a wide parity tree in its cone, either the 64-bit check of a tag word as it is read (which feeds the hit, the way choice and the allocation) or the parity written back with a tag word. They are 980 register next states (fetch-table entries, counts and pending flags, miss-buffer lists and heads, the lookup's decision registers and the bucket's first stage) and `wd_in[63]` of the four tag macros. Synthesis orders the inputs of these XOR trees differently from the RTL, and the prover stops at its conflict limit. Keeping the hierarchy and the register names, ABC's area script and a sign-off patience of 16 did not complete it.
+- DRC ran the kit's deck on 89 of the die's 442 windows of 10 um, a fifth drawn by the check, not on the whole die.
+- The ECO's spacing check leaves out the tapered clock ends at the pins, which the router writes without the rule in the base as well. The same ECO route without the fences was not run, so the spacing that R14's wires kept is not known.
 
 ## Targets and results
 
@@ -14,20 +23,21 @@ Figures are from the runs named, each recorded under `runs/`. The SRAM views are
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Core clock at SS (0.63 V, 100 C) | 800 MHz, setup slack at least 0 | +28.0 ps with extracted parasitics, both modes, both revisions (sign-off) | R14 |
-| Hold at SS, TT and FF | slack at least 0 | +5.3 ps at SS, +4.3 ps at TT, +4.7 ps at FF, both modes, both revisions (sign-off) | R14 |
+| Core clock at SS (0.63 V, 100 C) | 800 MHz, setup slack at least 0 | +26.2 ps with extracted parasitics, both modes, both revisions (sign-off; R14 +28.0) | R15 |
+| Hold at SS, TT and FF | slack at least 0 | +8.2 ps at SS, +10.8 ps at TT, +4.4 ps at FF, both modes, both revisions (sign-off) | R15 |
 | Hit throughput | at least 400 M requests/s | 400.0 M/s (`FIGURE hit_mrps`) | R14, bench `+test=workload` |
 | Hit latency | at most 7 edges, request to descriptor | 6 edges in the workload | bench `+test=workload` |
 | Miss throughput | about 21 M/s at 32 entries and 1.5 us | 28.3 M/s at 43 entries and a 1,200-cycle fill | R14, bench `+test=miss` |
-| Size | about 48,000 cells, `OUTSTANDING_FETCHES` 16 to 48 | 47,100 logic cells in the final netlist at 43 entries (sign-off) | R14 |
-| SLVT share | at most 25% of cells | 16.8% of 59,611 cells in the final database | R14 |
-| Clock insertion and skew | at most 350 ps and 80 ps at every corner | `clk`: mean 238.4 ps, latest 262.0 ps, skew 54.7 ps at SS; mean 160.5 ps, latest 190.5 ps, skew 52.1 ps at FF, macro clock pins included, with the final parasitics (own clock report), the same on both revisions; `apb_pclk` skew 37.7 and 23.2 ps; clock-pin slew 42.4 ps, limit 60 (sign-off) | R14 |
+| Size | about 48,000 cells, `OUTSTANDING_FETCHES` 16 to 48 | 47,100 logic cells in the synthesized netlist at 43 entries (sign-off); in the final database 47,406 without the spares and 48,056 with them (own spare check, which leaves out buffers and ties, so 650 of the 700 spares count) | R15 |
+| SLVT share | at most 25% of cells | 16.1% of 61,909 cells in the final database | R15 |
+| Clock insertion and skew | at most 350 ps and 80 ps at every corner | `clk`: mean 251.8 ps, latest 290.3 ps, skew 71.6 ps at SS; mean 168.7 ps, latest 212.3 ps, skew 66.8 ps at FF, macro clock pins included, with the final parasitics (own clock report; ECO 71.0 ps at SS); `apb_pclk` skew 37.7 and 24.2 ps; clock-pin slew 53.5 ps, limit 60 (sign-off) | R15 |
 | Starting utilization and outline | 53%, 1.6:1, long edges north and south, die at most 41,800 um2 | 52.91%, 255.4 x 159.8 um core (1.598:1), die 41,728 um2 | R14 floorplan check |
 | Pins, layers and ECO strip | sides of the plan, signals on M1 to M7, north half of the west edge free | all 1,360 pins on their edges in order, routing M2 to M7, no cell in the 5.4 um strip | R14 floorplan check |
-| Scan | full scan, nine chains | 10,157 scan flops on nine chains, every scan input buffered; a pattern shifted through every chain of the final netlist | R14 |
-| Static IR drop | at most 3% per rail | 1.48% (10.3 mV), worst rail (sign-off) | R14 |
-| DRC and LVS | no class of error beyond a stock block's | DRC passed, LVS passed (sign-off) | R14 |
-| Late I/O change (ECO) | both revisions signed off, at most 3% of instances touched, no clock cell touched, no clock net rerouted | SIGNOFF PASS for `wimble_ahc_eco` (setup +28.0 ps at SS, hold +4.3 ps at TT, 625/680 ps budgets applied, equivalence and frozen checks passed); 290 pins moved in order, 274 port buffers added (0.46% of 59,611), no cell of the base moved or resized; 0 of 1,275 clock-tree cells and 0 of 1,277 clock nets changed (own touched-instance report) | R14 |
+| Spare cells | planned set for metal-only fixes | 25 complete clusters of 28 spares and 2 tie cells, every register within 26.1 um of one, outputs open (own spare check) | R15 |
+| Scan | full scan, nine chains | 10,157 scan flops on nine chains (the 100 spare flops on none), every scan input buffered; a pattern shifted through every chain of the final netlist | R14 |
+| Static IR drop | at most 3% per rail | 1.51% (10.6 mV), worst rail (sign-off) | R15 |
+| DRC and LVS | no class of error beyond a stock block's | DRC passed on 89 of 442 windows drawn by the check, LVS passed (sign-off) | R15 |
+| Late I/O change (ECO) | both revisions signed off, at most 3% of instances touched, no clock cell touched, no clock net rerouted | SIGNOFF PASS for `wimble_ahc_eco` (setup +26.2 ps at SS, hold +4.5 ps at FF, 625/680 ps budgets applied); 274 port buffers added (0.44% of 61,909), no cell of the base moved or resized; 0 of 1,557 clock-tree cells and 0 of 1,559 clock nets changed (own touched-instance report); ECO wires at least 0.054 um from clock wires under the rule on M2 and M3 (rule 0.036) and 0.072 um on M4 and M5 (rule 0.048) (own spacing check) | R15 |
 
 The bench passes all twelve runs on the RTL through `signoff`, with mutants caught 27 of 30 over all modules and 20 of 20 in control logic, and 99.2% of lines and 98.6% of branches covered (run R10; the same figures in R14's sign-off). Two survivors change only the order in which waiting fetch requests leave, which the interface note leaves free. The third leaves two ways of each set without a scrub refresh, which shows only after a stamp wrap of 2^23 ticks; the long run `make bench-long` catches it in about 14 minutes, outside sign-off's time. `signoff run --early` on the placed database of R05 passes its sdc, constrained, exceptions and tap checks (45,386 timed endpoints, 18 exceptions).
 
