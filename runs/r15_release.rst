@@ -149,3 +149,14 @@ What was not checked
 - DRC ran on 89 of the die's 442 windows of 10 um, a fifth drawn by the check. The other 353 were not checked by the deck.
 - The ECO route without the fences was not run, so the spacing of R14's ECO wires to the clock is not known.
 - The spacing check does not judge the tapered clock ends at pins, which carry no rule.
+
+The release run
+---------------
+
+R16 was ``make signoff`` from an empty build folder at ``6d9e7fc`` on 14 threads, from 01:42:26 to 04:11:16 UTC (2 h 29 min, partly beside R15's ECO). It ended with exit status 0:
+
+- ``SIGNOFF PASS wimble_ahc: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record``
+- ``SIGNOFF PASS wimble_ahc_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record``
+- every own check passed on both revisions, ``SCAN SHIFT PASS`` and ``spares check: all pass`` among them, and every negative case failed as intended.
+
+Its sign-off figures equal R15's: setup +26.2 ps at SS, hold +8.1 / +10.8 / +4.4 ps at SS / TT / FF on the base (+8.2 / +10.8 / +4.5 ps on the second revision), 61,909 and 62,183 placed cells, ``clk`` skew 71.6 ps at SS and 66.8 ps at FF. ``runs/signoff.csv`` as R16 wrote it equals R15's. ``make views`` was started on R16's build afterwards and had not ended when this record was written.

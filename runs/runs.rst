@@ -231,3 +231,12 @@ Each run that decided something has a record in this folder. Slacks are at the s
      - 0
      - 8,812
      - SIGNOFF PASS for both revisions; scan shift and the SLVT negative case failed on the spares (fixed at ``f506773``); not the release; 2 h 37 min
+   * - R16
+     - ``make signoff`` at ``6d9e7fc``
+     - +26.2
+     - 0
+     - +4.4
+     - 0
+     - 0
+     - 8,812
+     - release 1.1: SIGNOFF PASS for both revisions, every own check passing; figures equal R15's; 2 h 29 min

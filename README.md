@@ -4,14 +4,14 @@ Wimble-AHC is the address-handle cache of one datagram send slice of an 800G sca
 
 ![Routed layout, run R15 (base revision): macros grey, wires on M2 (light blue), M3 (green), M4 (orange), M5 (red), M6 (purple) and M7 (dark blue), the clock-gap blockage and the ECO strip along the west edge pink, pins orange](runs/img/r15_base.png)
 
-**Status: release 1.0, at commit `231fd53`, run R14; release 1.1 in its release run.** Release 1.0 is one uninterrupted `make signoff` from an empty build folder at `231fd53` (run R14, 14 threads, 2 h 34 min). It ended in SIGNOFF PASS for `wimble_ahc` (28 checks) and `wimble_ahc_eco` (29 checks) in the modes `func` and `shift` at SS, TT and FF, with every own check passing on both revisions, and `make views` wrote and checked the hand-off views of both. It stays buildable from its commit.
+**Status: release 1.1, at commit `6d9e7fc`, run R16.** One uninterrupted `make signoff` from an empty build folder at that commit (run R16, 14 threads, 2 h 29 min) built the base with its spare cells, made the second revision from its routed database by the ECO in `eco/`, and ended in SIGNOFF PASS for `wimble_ahc` (28 checks) and `wimble_ahc_eco` (29 checks) in the modes `func` and `shift` at SS, TT and FF, with every own check passing on both revisions (scan shift, X after reset, clock report, SLVT share, floorplan, spares, and the ECO's touched-instance and clock spacing reports) and every negative case failing as intended. Its figures equal those of run R15, which ran the same flow at `b6e693a` but failed two own checks that did not yet know the spares. `make views` on R16's build had not ended when this was written. `signoff/pending` is empty.
 
-Release 1.1 adds 25 clusters of spare cells to the base for metal-only fixes, holds the ECO's new wires to the clock roots' non-default spacing, and removes the cause of the router's DRT-1231 stops. Run R15, `make signoff` from an empty build folder at `b6e693a`, ended in SIGNOFF PASS for `wimble_ahc` (28 checks) and `wimble_ahc_eco` (29 checks), with setup +26.2 ps at SS and hold +4.4 ps at FF on both revisions. Two own checks of the base failed in it because they did not yet know the spares: the scan shift simulation required the 100 spare flops on a chain, and the negative case of the SLVT check tried to change the master of a dont_touch spare. Both are corrected at `f506773` and pass on R15's build, and every other own check passed on both revisions. R15 is therefore not the release. Run R16, the same `make signoff` at `6d9e7fc`, is the release run of 1.1; until it is recorded, release 1.0 is the last release. `signoff/pending` is empty.
+Release 1.0, at commit `231fd53` (run R14), stays buildable from its commit. Release 1.1 adds 25 clusters of spare cells to the base for metal-only fixes, holds the ECO's new wires to the clock roots' non-default spacing, and removes the cause of the router's DRT-1231 stops.
 
 What stays an estimate or a weakness:
 
 - Every timing and power figure through an SRAM rests on the typical-only placeholder SRAM views.
-- The hold slack is small (+4.4 ps at FF in R15), and flat timing at a top can read hold inside a block a few ps worse than the block alone.
+- The hold slack is small (+4.4 ps at FF in R15 and R16), and flat timing at a top can read hold inside a block a few ps worse than the block alone.
 - The spare flops sit on ungated leaves of `clk`. In R15 they raised the clock skew at SS from R14's 54.7 ps to 71.6 ps and the clock-pin slew from 42.4 to 53.5 ps, both inside the specification's limits (80 ps and 60 ps), and setup at SS fell from +28.0 to +26.2 ps, because tag macro T0's clock now arrives 74 ps after the register that its read data reaches.
 - The rtl check is not a full proof. It proved 32,194 of 33,178 compare points and left 984 to 64 random runs of 20,000 cycles, which found no difference. Each of the 984 has a wide parity tree in its cone, either the 64-bit check of a tag word as it is read (which feeds the hit, the way choice and the allocation) or the parity written back with a tag word. They are 980 register next states (fetch-table entries, counts and pending flags, miss-buffer lists and heads, the lookup's decision registers and the bucket's first stage) and `wd_in[63]` of the four tag macros. Synthesis orders the inputs of these XOR trees differently from the RTL, and the prover stops at its conflict limit. Keeping the hierarchy and the register names, ABC's area script and a sign-off patience of 16 did not complete it.
 - DRC ran the kit's deck on 89 of the die's 442 windows of 10 um, a fifth drawn by the check, not on the whole die.
