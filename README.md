@@ -4,7 +4,7 @@ Wimble-AHC is the address-handle cache of one datagram send slice of an 800G sca
 
 ![Routed layout, run R15 (base revision): macros grey, wires on M2 (light blue), M3 (green), M4 (orange), M5 (red), M6 (purple) and M7 (dark blue), the clock-gap blockage and the ECO strip along the west edge pink, pins orange](runs/img/r15_base.png)
 
-**Status: release 1.1, at commit `6d9e7fc`, run R16.** One uninterrupted `make signoff` from an empty build folder at that commit (run R16, 14 threads, 2 h 29 min) built the base with its spare cells, made the second revision from its routed database by the ECO in `eco/`, and ended in SIGNOFF PASS for `wimble_ahc` (28 checks) and `wimble_ahc_eco` (29 checks) in the modes `func` and `shift` at SS, TT and FF, with every own check passing on both revisions (scan shift, X after reset, clock report, SLVT share, floorplan, spares, and the ECO's touched-instance and clock spacing reports) and every negative case failing as intended. Its figures equal those of run R15, which ran the same flow at `b6e693a` but failed two own checks that did not yet know the spares. `make views` on R16's build had not ended when this was written. `signoff/pending` is empty.
+**Status: release 1.1, at commit `6d9e7fc`, run R16.** One uninterrupted `make signoff` from an empty build folder at that commit (run R16, 14 threads, 2 h 29 min) built the base with its spare cells, made the second revision from its routed database by the ECO in `eco/`, and ended in SIGNOFF PASS for `wimble_ahc` (28 checks) and `wimble_ahc_eco` (29 checks) in the modes `func` and `shift` at SS, TT and FF, with every own check passing on both revisions (scan shift, X after reset, clock report, SLVT share, floorplan, spares, and the ECO's touched-instance and clock spacing reports) and every negative case failing as intended. Its figures equal those of run R15, which ran the same flow at `b6e693a` but failed two own checks that did not yet know the spares. `make views` then wrote and checked the hand-off views of both revisions from R16's build; every model check passed at all 1,356 port bits, and its negative case failed as intended. `signoff/pending` is empty.
 
 Release 1.0, at commit `231fd53` (run R14), stays buildable from its commit. Release 1.1 adds 25 clusters of spare cells to the base for metal-only fixes, holds the ECO's new wires to the clock roots' non-default spacing, and removes the cause of the router's DRT-1231 stops.
 
