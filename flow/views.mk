@@ -5,6 +5,10 @@
 VIEWS_DIR      = $(PROJECT_DIR)/build/views
 VIEWS_OPENROAD = openroad -exit -no_init -no_splash -threads 4
 
+# One model for each corner of sign-off: SS, TT and FF. The typical corner reads the kit's TT libraries, which the flow
+# itself does not load.
+VIEWS_CORNERS  = slow typ fast
+
 # Each timing model is checked against flat timing of its corner (scripts/check_views.py) with the port margins that
 # the integration notes ask the top to add. The resets are timed flat at the top: their max-delay exception ignores
 # clock latency, which a model has folded into its arcs.
@@ -24,17 +28,16 @@ define views_recipe
 	for type in odb gds v spef sdc; do test -f $(2)/6_final.$$type || { echo "missing $(2)/6_final.$$type"; exit 1; }; done
 	sed -e '/^set_driving_cell /d' -e '/^set_clock_uncertainty .*get_pins/d' $(2)/6_final.sdc > $(VIEWS_DIR)/$(1)/work/model.sdc
 	! grep -q -e set_driving_cell -e 'set_clock_uncertainty .*get_pins' $(VIEWS_DIR)/$(1)/work/model.sdc
-	. $(FLOW_VARS) && ODB_FILE=$(2)/6_final.odb SDC_FILE=$(VIEWS_DIR)/$(1)/work/model.sdc SPEF_FILE=$(2)/6_final.spef \
-	  VIEWS_CORNER=slow LIBERTY_FILE=$(VIEWS_DIR)/$(1)/wimble_ahc_slow.lib LEF_FILE=$(VIEWS_DIR)/$(1)/wimble_ahc.lef \
-	  $(VIEWS_OPENROAD) -log $(VIEWS_DIR)/$(1)/work/slow.log $(FLOW_DIR)/views.tcl
-	. $(FLOW_VARS) && ODB_FILE=$(2)/6_final.odb SDC_FILE=$(VIEWS_DIR)/$(1)/work/model.sdc SPEF_FILE=$(2)/6_final.spef \
-	  VIEWS_CORNER=fast LIBERTY_FILE=$(VIEWS_DIR)/$(1)/wimble_ahc_fast.lib \
-	  $(VIEWS_OPENROAD) -log $(VIEWS_DIR)/$(1)/work/fast.log $(FLOW_DIR)/views.tcl
+	. $(FLOW_VARS) && export TYP_LIB_FILES="$$TC_NLDM_LIB_FILES $$ADDITIONAL_LIBS" && for corner in $(VIEWS_CORNERS); do \
+	  lef=; test $$corner = slow && lef=$(VIEWS_DIR)/$(1)/wimble_ahc.lef; \
+	  ODB_FILE=$(2)/6_final.odb SDC_FILE=$(VIEWS_DIR)/$(1)/work/model.sdc SPEF_FILE=$(2)/6_final.spef VIEWS_CORNER=$$corner \
+	    LIBERTY_FILE=$(VIEWS_DIR)/$(1)/wimble_ahc_$$corner.lib LEF_FILE=$$lef \
+	    $(VIEWS_OPENROAD) -log $(VIEWS_DIR)/$(1)/work/$$corner.log $(FLOW_DIR)/views.tcl || exit 1; done
 	for type in gds v spef; do cp $(2)/6_final.$$type $(VIEWS_DIR)/$(1)/wimble_ahc.$$type || exit 1; done
 	cp $(2)/6_final.sdc $(VIEWS_DIR)/$(1)/wimble_ahc_flow.sdc
 	cp $(3) $(VIEWS_DIR)/$(1)/wimble_ahc_func.sdc
 	cp $(PROJECT_DIR)/constraints/wimble_ahc_shift.sdc $(VIEWS_DIR)/$(1)/wimble_ahc_shift.sdc
-	. $(FLOW_VARS) && for corner in slow fast; do \
+	. $(FLOW_VARS) && export TYP_LIB_FILES="$$TC_NLDM_LIB_FILES $$ADDITIONAL_LIBS" && for corner in $(VIEWS_CORNERS); do \
 	  $(VIEWS_CHECK) --corner $$corner --liberty $(VIEWS_DIR)/$(1)/wimble_ahc_$$corner.lib --odb $(2)/6_final.odb \
 	    --netlist $(2)/6_final.v --spef $(2)/6_final.spef --sdc $(VIEWS_DIR)/$(1)/work/model.sdc \
 	    --work $(VIEWS_DIR)/$(1)/work/check_$$corner | tee $(VIEWS_DIR)/$(1)/check_$$corner.log; \

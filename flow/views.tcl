@@ -20,6 +20,6 @@ set_propagated_clock [all_clocks]
 write_timing_model -library_name $::env(DESIGN_NAME)_$corner $::env(LIBERTY_FILE)
 
 # ABSTRACT
-if { [info exists ::env(LEF_FILE)] } {
+if { [info exists ::env(LEF_FILE)] && $::env(LEF_FILE) ne "" } {
   write_abstract_lef -bloat_occupied_layers $::env(LEF_FILE)
 }

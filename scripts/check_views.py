@@ -23,7 +23,8 @@ apply to the model's arcs as to any cell's.
 Usage: check_views.py --corner fast --liberty wimble_ahc_fast.lib --odb 6_final.odb --netlist 6_final.v
                       --spef 6_final.spef --sdc model.sdc --work DIR --setup-margin 35 --hold-margin 25
                       [--exempt rst_n apb_presetn]
-The corner's cell libraries come from FAST_LIB_FILES or SLOW_LIB_FILES in the environment (the flow's vars.sh).
+The corner's cell libraries come from SLOW_LIB_FILES, TYP_LIB_FILES or FAST_LIB_FILES in the environment (the flow's
+vars.sh, where make views sets the typical list).
 Exit status: 0 pass, 1 a model optimistic beyond the margin, 2 the check could not run.
 """
 import argparse
