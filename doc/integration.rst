@@ -30,37 +30,45 @@ Hand-off views
      - ``constraints/wimble_ahc_func.sdc`` (base), ``constraints/wimble_ahc_eco_func.sdc`` (second revision) and ``constraints/wimble_ahc_shift.sdc`` (both), copied into ``build/views/base`` and ``build/views/eco``
      - In the repository, ``make views``
    * - Liberty
-     - ``wimble_ahc_slow.lib`` and ``wimble_ahc_fast.lib`` in ``build/views/base`` and ``build/views/eco``
+     - ``wimble_ahc_slow.lib``, ``wimble_ahc_typ.lib`` and ``wimble_ahc_fast.lib`` (SS, TT and FF) in ``build/views/base`` and ``build/views/eco``
      - ``make views``
    * - LEF
      - ``wimble_ahc.lef`` in ``build/views/base`` and ``build/views/eco``
      - ``make views``
 
-``make views`` writes, for each revision, a timing model for each corner, each in an OpenROAD session with only that corner's libraries loaded, and an abstract LEF, from the revision's final database and its SPEF, and copies its GDS, netlist and SPEF beside them, with the sign-off SDC of each mode (``wimble_ahc_func.sdc``, ``wimble_ahc_shift.sdc``) and the flow's own SDC (``wimble_ahc_flow.sdc``).
+``make views`` writes, for each revision, a timing model for each sign-off corner, each in an OpenROAD session with only that corner's libraries loaded, and an abstract LEF, from the revision's final database and its SPEF, and copies its GDS, netlist and SPEF beside them, with the sign-off SDC of each mode (``wimble_ahc_func.sdc``, ``wimble_ahc_shift.sdc``) and the flow's own SDC (``wimble_ahc_flow.sdc``).
 
 Timing models
 ~~~~~~~~~~~~~
 
-The models are written from the flow's SDC without its driving cell, since the top drives the ports with its own cells. They keep one value per arc, taken from the max analysis, and rest on the typical-only SRAM views. Against flat timing of the same corner, the models are therefore optimistic: the early clock-to-output delays and the input hold checks by the spread of the on-chip-variation derates over the path inside the block, and the input setup checks by the early derate of the tree. ``make views`` measures this for each model with ``scripts/check_views.py``: it reads the worst setup and hold slack of every port bit flat (final database, SPEF, the corner's cell libraries) and with the model in place of the block, under the same boundary constraints, and fails where the model, less the margins below, still gives more slack than flat timing. On the base revision's final database of run R12 (build of R12b, views made after R12c's sign-off) the check read (the rest of the ports lie below these figures):
+The models are written from the flow's SDC without its driving cell, since the top drives the ports with its own cells. They keep one value per arc, taken from the max analysis, and rest on the typical-only SRAM views. Against flat timing of the same corner, the models are therefore optimistic: the early clock-to-output delays and the input hold checks by the spread of the on-chip-variation derates over the path inside the block, and the input setup checks by the early derate of the tree. ``make views`` measures this for each model with ``scripts/check_views.py``: it reads the worst setup and hold slack of every port bit flat (final database, SPEF, the corner's cell libraries) and with the model in place of the block, under the same boundary constraints, and fails where the model, less the margins below, still gives more slack than flat timing. On the final databases of release 1.1 (run R16v, ``make views`` at ``1ddf84e`` on R16's build) the check read (the rest of the ports lie below these figures):
 
 .. list-table::
    :header-rows: 1
 
-   * - Model
+   * - Revision, model
      - Worst setup optimism (ps)
      - Worst hold optimism (ps)
-   * - Slow
-     - 37.0 (``apb_paddr[11]``)
-     - 22.6 (``hdr_valid``)
-   * - Fast
-     - 22.9 (``apb_paddr[11]``)
-     - 14.0 (``req_data[110]``)
+   * - Base, slow
+     - 36.4 (``apb_paddr[11]``)
+     - 23.8 (``req_data[106]``)
+   * - Base, typical
+     - 26.8 (``apb_paddr[11]``)
+     - 18.5 (``fill_valid``)
+   * - Base, fast
+     - 22.1 (``apb_paddr[11]``)
+     - 16.2 (``fill_valid``)
+   * - Second revision, slow
+     - 36.4 (``apb_paddr[11]``)
+     - 23.8 (``req_data[106]``)
+   * - Second revision, typical
+     - 26.7 (``apb_paddr[11]``)
+     - 19.8 (``fill_valid``)
+   * - Second revision, fast
+     - 22.1 (``apb_paddr[11]``)
+     - 17.2 (``fill_valid``)
 
-For the second revision (run R12d) the check read 37.0 ps setup (``apb_paddr[11]``) and 24.8 ps hold (``fill_data[280]``) for the slow model, and 23.0 and 16.8 ps (``fill_data[280]``) for the fast one.
-
-On the release build (run R14), ``make views`` wrote both revisions' models again and the same check passed for all four of them at all 1,356 port bits with the margins below; the optimism figures above are R12's and were not tabulated again for R14.
-
-So a top that times the block with these models adds 40 ps of setup and 25 ps of hold margin at the block's ports, or times the block flat with its netlist and SPEF. The resets ``rst_n`` and ``apb_presetn`` are timed flat: their max-delay exception ignores clock latency, which a model has folded into its arcs (the slow model gave them 191.3 and 104.2 ps more setup slack than flat timing in R12). The check is seen to fail on the base's slow model given as its fast one, the error of a fast model written with the slow libraries loaded (``make views-negative``).
+So a top that times the block with these models adds 40 ps of setup and 25 ps of hold margin at the block's ports, or times the block flat with its netlist and SPEF. The resets ``rst_n`` and ``apb_presetn`` are timed flat: their max-delay exception ignores clock latency, which a model has folded into its arcs (the slow model gave them 229.6 and 108.0 ps more setup slack than flat timing on R16's base). The check is seen to fail on the base's slow model given as its fast one, the error of a fast model written with the slow libraries loaded (``make views-negative``).
 
 - The ``6_final.sdc`` that the flow writes is its own constraint set, which lacks the functional mode's case analysis on ``scan_en``. Integration takes the two mode files instead. Both are in ps and fF and read the ``signoff`` command's SDC procedures for the mean clock arrival.
 - The SRAM masters are the kit's placeholder macros, which have no layout, so they are empty cells in the GDS.

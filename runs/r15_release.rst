@@ -160,3 +160,30 @@ R16 was ``make signoff`` from an empty build folder at ``6d9e7fc`` on 14 threads
 - every own check passed on both revisions, ``SCAN SHIFT PASS`` and ``spares check: all pass`` among them, and every negative case failed as intended.
 
 Its sign-off figures equal R15's: setup +26.2 ps at SS, hold +8.1 / +10.8 / +4.4 ps at SS / TT / FF on the base (+8.2 / +10.8 / +4.5 ps on the second revision), 61,909 and 62,183 placed cells, ``clk`` skew 71.6 ps at SS and 66.8 ps at FF. ``runs/signoff.csv`` as R16 wrote it equals R15's. ``make views`` then ran on R16's build without an error. The slow and fast models of both revisions passed the model check at all 1,356 port bits with 40 ps of setup and 25 ps of hold margin, and its negative case (the slow model given as the fast one) failed as intended with 673 misses.
+
+Typical-corner views
+--------------------
+
+Release 1.1 had timing models for the slow and fast corners only, while sign-off times the block at SS, TT and FF as well, so a top signed off at TT had no model of the block. ``make views`` now writes a third model from the kit's TT libraries, like the others in an OpenROAD session with only its corner's libraries loaded. R16v was ``make views`` at ``1ddf84e`` on R16's build, from 04:57:31 to 05:14:11 UTC. Every flow stage reported its inputs unchanged, so the databases are R16's. The slow and fast models and their checks equal R16's, and all six models passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model
+     - Base: setup, hold optimism (ps)
+     - Second revision: setup, hold optimism (ps)
+   * - Slow
+     - 36.4 (``apb_paddr[11]``), 23.8 (``req_data[106]``)
+     - 36.4 (``apb_paddr[11]``), 23.8 (``req_data[106]``)
+   * - Typical
+     - 26.8 (``apb_paddr[11]``), 18.5 (``fill_valid``)
+     - 26.7 (``apb_paddr[11]``), 19.8 (``fill_valid``)
+   * - Fast
+     - 22.1 (``apb_paddr[11]``), 16.2 (``fill_valid``)
+     - 22.1 (``apb_paddr[11]``), 17.2 (``fill_valid``)
+
+::
+
+    check_views: PASS, with 40.0 ps of setup and 25.0 ps of hold margin the typ model is not optimistic against flat timing at any of 1356 port bits
+
+The negative case failed as before, with 673 misses. The typical model was not given its own negative case. The SRAM views under every model are still typical only.

@@ -240,3 +240,12 @@ Each run that decided something has a record in this folder. Slacks are at the s
      - 0
      - 8,812
      - release 1.1: SIGNOFF PASS for both revisions, every own check passing; figures equal R15's; 2 h 29 min
+   * - R16v
+     - ``make views`` at ``1ddf84e`` on R16's build
+     - +26.2
+     - 0
+     - +4.4
+     - 0
+     - 0
+     - 8,812
+     - slow, typical and fast models of both revisions passed the model check at 1,356 port bits; 17 min

@@ -4,7 +4,7 @@ Wimble-AHC is the address-handle cache of one datagram send slice of an 800G sca
 
 ![Routed layout, run R15 (base revision): macros grey, wires on M2 (light blue), M3 (green), M4 (orange), M5 (red), M6 (purple) and M7 (dark blue), the clock-gap blockage and the ECO strip along the west edge pink, pins orange](runs/img/r15_base.png)
 
-**Status: release 1.1, at commit `6d9e7fc`, run R16.** One uninterrupted `make signoff` from an empty build folder at that commit (run R16, 14 threads, 2 h 29 min) built the base with its spare cells, made the second revision from its routed database by the ECO in `eco/`, and ended in SIGNOFF PASS for `wimble_ahc` (28 checks) and `wimble_ahc_eco` (29 checks) in the modes `func` and `shift` at SS, TT and FF, with every own check passing on both revisions (scan shift, X after reset, clock report, SLVT share, floorplan, spares, and the ECO's touched-instance and clock spacing reports) and every negative case failing as intended. Its figures equal those of run R15, which ran the same flow at `b6e693a` but failed two own checks that did not yet know the spares. `make views` then wrote and checked the hand-off views of both revisions from R16's build; every model check passed at all 1,356 port bits, and its negative case failed as intended. `signoff/pending` is empty.
+**Status: release 1.1, at commit `6d9e7fc`, run R16.** One uninterrupted `make signoff` from an empty build folder at that commit (run R16, 14 threads, 2 h 29 min) built the base with its spare cells, made the second revision from its routed database by the ECO in `eco/`, and ended in SIGNOFF PASS for `wimble_ahc` (28 checks) and `wimble_ahc_eco` (29 checks) in the modes `func` and `shift` at SS, TT and FF, with every own check passing on both revisions (scan shift, X after reset, clock report, SLVT share, floorplan, spares, and the ECO's touched-instance and clock spacing reports) and every negative case failing as intended. Its figures equal those of run R15, which ran the same flow at `b6e693a` but failed two own checks that did not yet know the spares. `make views` then wrote and checked the hand-off views of both revisions from R16's build; every model check passed at all 1,356 port bits, and its negative case failed as intended. A timing model of the typical corner was added after the release, so that each sign-off corner has one (commit `1ddf84e`). `make views` at that commit on R16's build (run R16v) wrote the slow, typical and fast models of both revisions, and all six passed the model check. `signoff/pending` is empty.
 
 Release 1.0, at commit `231fd53` (run R14), stays buildable from its commit. Release 1.1 adds 25 clusters of spare cells to the base for metal-only fixes, holds the ECO's new wires to the clock roots' non-default spacing, and removes the cause of the router's DRT-1231 stops.
 
@@ -64,7 +64,7 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs the reference model's tests, the testbench, its coverage and its mutants through `signoff`, the flow through placement, the floorplan check and `signoff run --early` on the placed database. From an empty checkout it took 28 minutes on a 15-core machine, with the bench and placement side by side, measured before coverage was added to it. `make model` runs the protocol models (outside CI). `make signoff` rebuilds the base revision to GDS, makes the second revision from it by the ECO in `eco/`, and runs the whole sign-off of both with the project's own checks (the ECO and its checks beside the base's sign-off; the ECO's two routing stages wait until the base's `signoff` has ended, since the router and sign-off's parallel checks do not fit in memory together, and then route on the flow's 14 threads). `make views` writes the hand-off views of both revisions (GDS, LEF abstract, Liberty for the slow and fast corners, netlist, SPEF and SDC) into `build/views/base` and `build/views/eco`.
+It runs the reference model's tests, the testbench, its coverage and its mutants through `signoff`, the flow through placement, the floorplan check and `signoff run --early` on the placed database. From an empty checkout it took 28 minutes on a 15-core machine, with the bench and placement side by side, measured before coverage was added to it. `make model` runs the protocol models (outside CI). `make signoff` rebuilds the base revision to GDS, makes the second revision from it by the ECO in `eco/`, and runs the whole sign-off of both with the project's own checks (the ECO and its checks beside the base's sign-off; the ECO's two routing stages wait until the base's `signoff` has ended, since the router and sign-off's parallel checks do not fit in memory together, and then route on the flow's 14 threads). `make views` writes the hand-off views of both revisions (GDS, LEF abstract, Liberty for the slow, typical and fast corners, netlist, SPEF and SDC) into `build/views/base` and `build/views/eco`.
 
 The timing models leave out what one Liberty view cannot hold: each arc keeps one value, from the max analysis, so early delays and input hold checks are optimistic against the block's own min analysis, and the SRAM views under them are typical only. `make views` measures the optimism of every model against flat timing at every port bit (`scripts/check_views.py`). A top that times the block with the models adds 40 ps of setup and 25 ps of hold margin at the block's ports and times the two resets flat, or times the whole block flat from its netlist and SPEF; the figures are in the integration notes (*Wimble-AHC integration*, Timing models).
 
