@@ -893,7 +893,7 @@ A spare flop needs a clock that a metal-only change can give it without touching
 - Clock pin tied. Nothing is spent on the clock, but a fix must connect the pin to a leaf net, which changes a routed clock net and its balance after sign-off.
 - On a gated leaf. The flop is clocked only while that gate's enable is on, which rarely suits the fix.
 
-We use the first. In the trial of run R15b the 100 spare flops moved the ungated median at SS from 269.5 to 281.2 ps after the tree, and the clock skew on the placement estimate from 62.3 to 71.2 ps (run R15a, the same netlist without spares). The skew stays under the specification's 80 ps, so we accept that cost. A tied clock pin would cost nothing now, but it would make the first metal-only fix that needs a flop reroute a leaf of the frozen tree.
+We use the first. In the trial of run R15b the 100 spare flops moved the ungated median at SS from 269.5 to 281.2 ps after the tree, and the clock skew on the placement estimate from 62.3 to 71.2 ps (run R15a, the same netlist without spares). The skew stays under the specification's 80 ps, so we accept that cost. A tied clock pin would cost nothing now, but it would make the first metal-only fix that needs a flop reroute a leaf of the frozen tree. Taking the spare flops off the builder and feeding each cluster by a buffer of its own after the tree brought the ungated median back to 266.6 ps, but the builder then made another branch late and the skew on the placement estimate rose to 87.3 ps (trial R17a), so the flops stay on the builder's leaves.
 
 Every spare input, the flops' D, SI and SE included, is tied low by the cluster's tie cells, every output is left open, and the spare flops are in no scan chain. A flop used by a fix therefore stays out of scan unless the chain is also changed in metal. The gates, tie cells and tie nets are dont_touch, so that no repair step resizes, removes or buffers them. The flops are not, because a dont_touch flop stops the tree builder.
 

@@ -249,3 +249,12 @@ Each run that decided something has a record in this folder. Slacks are at the s
      - 0
      - 8,812
      - slow, typical and fast models of both revisions passed the model check at 1,356 port bits; 17 min
+   * - R17a
+     - tree stage on R16's placed database, spare flops fed after the tree
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ungated median back to 266.6 ps, but skew 87.3 ps on the placement estimate (R16 71.2); not adopted
