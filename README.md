@@ -12,7 +12,7 @@ What stays an estimate or a weakness:
 
 - Every timing and power figure through an SRAM rests on the typical-only placeholder SRAM views.
 - The hold slack is small (+4.4 ps at FF in R15 and R16), and flat timing at a top can read hold inside a block a few ps worse than the block alone.
-- The spare flops sit on ungated leaves of `clk`. In R15 they raised the clock skew at SS from R14's 54.7 ps to 71.6 ps and the clock-pin slew from 42.4 to 53.5 ps, both inside the specification's limits (80 ps and 60 ps), and setup at SS fell from +28.0 to +26.2 ps, because tag macro T0's clock now arrives 74 ps after the register that its read data reaches.
+- The spare flops sit on ungated leaves of `clk`. In R15 they raised the clock skew at SS from R14's 54.7 ps to 71.6 ps and the clock-pin slew from 42.4 to 53.5 ps, both inside the specification's limits (80 ps and 60 ps), and setup at SS fell from +28.0 to +26.2 ps, because tag macro T0's clock now arrives 74 ps after the register that its read data reaches. Feeding the spare flops after the tree instead (trial R17a) brought the tree's median back but gave 87.3 ps of skew on the placement estimate, so it was not adopted.
 - The rtl check is not a full proof. It proved 32,194 of 33,178 compare points and left 984 to 64 random runs of 20,000 cycles, which found no difference. Each of the 984 has a wide parity tree in its cone, either the 64-bit check of a tag word as it is read (which feeds the hit, the way choice and the allocation) or the parity written back with a tag word. They are 980 register next states (fetch-table entries, counts and pending flags, miss-buffer lists and heads, the lookup's decision registers and the bucket's first stage) and `wd_in[63]` of the four tag macros. Synthesis orders the inputs of these XOR trees differently from the RTL, and the prover stops at its conflict limit. Keeping the hierarchy and the register names, ABC's area script and a sign-off patience of 16 did not complete it.
 - DRC ran the kit's deck on 89 of the die's 442 windows of 10 um, a fifth drawn by the check, not on the whole die.
 - The ECO's spacing check leaves out the tapered clock ends at the pins, which the router writes without the rule in the base as well. The same ECO route without the fences was not run, so the spacing that R14's wires kept is not known.
