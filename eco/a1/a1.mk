@@ -1,0 +1,46 @@
+A1_DIR      := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+A1_RESULTS   = $(FLOW_BUILD)/results/asap7/wimble_ahc/a1
+A1_SOURCE    = $(PROJECT_DIR)/build/a1/source
+A1_VERILOG   = $(patsubst $(PROJECT_DIR)/rtl/%,$(A1_SOURCE)/rtl/%,$(FLOW_VERILOG))
+
+# The patch's new wires keep to M2 and M3, so that every other mask of the base is reused.
+A1_LAYERS ?= M2-M3
+
+# Put in front of the route stage, for example to queue it behind another run's router with flock.
+A1_ROUTE_PREFIX ?=
+
+A1_CORES ?= 8
+A1_ORFS   = $(ORFS) FLOW_VARIANT=a1 NUM_CORES=$(A1_CORES) VERILOG_FILES="$(A1_VERILOG)"
+
+.PHONY: a1 a1-synth clean_a1
+
+a1: $(A1_RESULTS)/6_final.gds
+
+# SYNTHESIS
+# The patched RTL is synthesised as the base is, and is A1's reference for the equivalence checks.
+a1-synth: $(A1_RESULTS)/1_2_yosys.v
+
+$(A1_RESULTS)/1_2_yosys.v: $(A1_VERILOG) $(PROJECT_DIR)/constraints/wimble_ahc_flow.sdc $(FLOW_CONFIG)
+	$(A1_ORFS) do-yosys-canonicalize do-yosys
+
+# STAGES
+$(A1_RESULTS)/a1_0_base.odb: $(FLOW_RESULTS)/6_final.odb | final
+	mkdir -p $(A1_RESULTS)
+	cp $< $@
+
+$(A1_RESULTS)/a1_1_patch.odb: $(A1_RESULTS)/a1_0_base.odb $(A1_DIR)/patch.tcl $(A1_DIR)/patch.json
+	A1_PATCH=$(A1_DIR)/patch.json A1_INPUT=a1_0_base.odb A1_OUTPUT=a1_1_patch.odb \
+	  $(A1_ORFS) run RUN_SCRIPT=$(A1_DIR)/patch.tcl RUN_LOG_NAME_STEM=a1_1_patch
+
+$(A1_RESULTS)/6_1_fill.odb: $(A1_RESULTS)/a1_1_patch.odb $(A1_DIR)/route.tcl $(FLOW_DIR)/route_retry.tcl
+	A1_INPUT=a1_1_patch.odb A1_OUTPUT=6_1_fill.odb A1_LAYERS=$(A1_LAYERS) \
+	  $(A1_ROUTE_PREFIX) $(A1_ORFS) run RUN_SCRIPT=$(A1_DIR)/route.tcl RUN_LOG_NAME_STEM=a1_2_route
+	cp $(FLOW_RESULTS)/5_route.sdc $(FLOW_RESULTS)/6_1_fill.sdc $(A1_RESULTS)/
+
+$(A1_RESULTS)/6_final.gds: $(A1_RESULTS)/6_1_fill.odb $(FLOW_DIR)/final_pre.tcl
+	$(A1_ORFS) do-6_final.sdc do-6_report do-gds
+	for type in odb v spef sdc def; do test -f $(A1_RESULTS)/6_final.$$type || { echo "missing 6_final.$$type"; exit 1; }; done
+
+clean_a1:
+	rm -rf $(A1_RESULTS) $(FLOW_BUILD)/logs/asap7/wimble_ahc/a1 $(FLOW_BUILD)/reports/asap7/wimble_ahc/a1 \
+	  $(FLOW_BUILD)/objects/asap7/wimble_ahc/a1
