@@ -12,6 +12,7 @@ include flow/flow.mk
 include flow/views.mk
 include tests/cases/negative.mk
 include eco/eco.mk
+include eco/a1/source.mk
 include eco/a1/a1.mk
 
 # MODELS

@@ -5,6 +5,11 @@ Wimble-AHC takes unreliable-datagram work requests from the send-queue scheduler
 
 This note fixes what is seen at the ports and registers. It is the reference for the testbench and the reference model.
 
+Function revisions
+------------------
+
+The block has two function revisions. A0 is the released function. A1 changes two registers and nothing else. ``CNT_EXCEED`` no longer counts descriptors with ``path_error`` set, and ``ID`` reads 0x4148_4302 in place of 0x4148_4301 (see Registers). Software tells the revisions apart by ``ID``. Where this note gives no revision, it holds for both.
+
 Ports
 -----
 
@@ -502,8 +507,8 @@ Registers are 32 bits wide at word addresses. An access to an unmapped address r
      - ``ID``
      - RO
      - APB
-     - 0x4148_4301
-     - Block identifier
+     - 0x4148_4301 in A0, 0x4148_4302 in A1
+     - Block identifier and function revision
    * - 0x004
      - ``CTRL``
      - RW
@@ -587,7 +592,7 @@ Registers are 32 bits wide at word addresses. An access to an unmapped address r
      - RW
      - core
      - 0
-     - Descriptors sent with ``conform`` clear
+     - In A0, descriptors sent with ``conform`` clear, those with ``path_error`` set included. In A1, descriptors sent with both ``conform`` and ``path_error`` clear.
    * - 0x040
      - ``CNT_DESC``
      - RW

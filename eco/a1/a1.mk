@@ -1,7 +1,6 @@
 A1_DIR      := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 A1_RESULTS   = $(FLOW_BUILD)/results/asap7/wimble_ahc/a1
-A1_SOURCE    = $(PROJECT_DIR)/build/a1/source
-A1_VERILOG   = $(patsubst $(PROJECT_DIR)/rtl/%,$(A1_SOURCE)/rtl/%,$(FLOW_VERILOG))
+A1_VERILOG   = $(patsubst $(PROJECT_DIR)/rtl/%,$(PROJECT_DIR)/$(A1_SOURCE)/rtl/%,$(FLOW_VERILOG))
 
 # The patch's new wires keep to M2 and M3, so that every other mask of the base is reused.
 A1_LAYERS ?= M2-M3
@@ -20,7 +19,7 @@ a1: $(A1_RESULTS)/6_final.gds
 # The patched RTL is synthesised as the base is, and is A1's reference for the equivalence checks.
 a1-synth: $(A1_RESULTS)/1_2_yosys.v
 
-$(A1_RESULTS)/1_2_yosys.v: $(A1_VERILOG) $(PROJECT_DIR)/constraints/wimble_ahc_flow.sdc $(FLOW_CONFIG)
+$(A1_RESULTS)/1_2_yosys.v: $(A1_SOURCE)/applied $(PROJECT_DIR)/constraints/wimble_ahc_flow.sdc $(FLOW_CONFIG)
 	$(A1_ORFS) do-yosys-canonicalize do-yosys
 
 # STAGES

@@ -9,7 +9,12 @@ close $file
 
 proc find_iterm {path} {
     set slash [string last / $path]
-    set inst [[ord::get_db_block] findInst [string range $path 0 [expr {$slash - 1}]]]
+    set name [string range $path 0 [expr {$slash - 1}]]
+    set inst [[ord::get_db_block] findInst $name]
+    if {$inst eq "NULL"} {
+        # odb keeps the bus brackets of register names escaped
+        set inst [[ord::get_db_block] findInst [string map {[ \\[ ] \\]} $name]]
+    }
     if {$inst eq "NULL"} {
         utl::error FLW 901 "No instance for $path."
     }
@@ -31,7 +36,8 @@ proc driven_net {path} {
 set rewired [dict create]
 
 # SPARE OUTPUTS
-# A used spare must be unused in the base, of the kind that the patch names, and keep its dont_touch.
+# A used spare must be unused in the base and of the kind that the patch names. Its dont_touch, which odb enforces on
+# connections too, is lifted while it is connected and set again at the end.
 foreach spare [dict get $patch spares] {
     set inst [$block findInst [dict get $spare instance]]
     if {$inst eq "NULL"} {
@@ -45,6 +51,7 @@ foreach spare [dict get $patch spares] {
             utl::error FLW 906 "Spare [$inst getName] already drives [[$iterm getNet] getName]."
         }
     }
+    $inst setDoNotTouch 0
     dict for {pin name} [dict get $spare pins] {
         set iterm [$inst findITerm $pin]
         if {[$iterm isOutputSignal]} {
@@ -70,7 +77,10 @@ foreach spare [dict get $patch spares] {
             utl::error FLW 908 "[$inst getName]/$pin is not on its cluster's tie net."
         }
         set net [driven_net $source]
+        set tie_kept [$tie isDoNotTouch]
+        $tie setDoNotTouch 0
         $iterm disconnect
+        $tie setDoNotTouch $tie_kept
         $iterm connect $net
         dict set rewired [$tie getName] 1
         dict set rewired [$net getName] 1
@@ -89,6 +99,10 @@ foreach load [dict get $patch loads] {
     $iterm connect $net
     dict set rewired [$old getName] 1
     dict set rewired [$net getName] 1
+}
+
+foreach spare [dict get $patch spares] {
+    [$block findInst [dict get $spare instance]] setDoNotTouch 1
 }
 
 # REWIRED NETS

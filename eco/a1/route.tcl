@@ -71,11 +71,18 @@ utl::info FLW 912 "[dict size $held] nets held as special nets, $fence_count fen
 # ROUTE
 # Only the rewired nets are routed, on the patch's layers. A pin without access (DRT-1231) stops the stage: no held
 # net may lose its wire to make room.
-set_routing_layers -signal $::env(A1_LAYERS)
+# The global router checks every pin against its top layer, the macros' pins on M4 too, so it keeps the flow's layers
+# and loses all capacity above the patch's.
 lassign [split $::env(A1_LAYERS) -] bottom top
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set tech [ord::get_db_tech]
+for {set level [expr {[[$tech findLayer $top] getRoutingLevel] + 1}]} \
+    {$level <= [[$tech findLayer $::env(MAX_ROUTING_LAYER)] getRoutingLevel]} {incr level} {
+    set_global_routing_layer_adjustment [[$tech findRoutingLayer $level] getName] 1.0
+}
 global_route -verbose
-detailed_route -output_drc $::env(REPORTS_DIR)/a1_2_route_drc.rpt -droute_end_iter 64 -verbose 1 \
-    -bottom_routing_layer $bottom -top_routing_layer $top
+set_routing_layers -signal $::env(A1_LAYERS)
+detailed_route -output_drc $::env(REPORTS_DIR)/a1_2_route_drc.rpt -droute_end_iter 64 -verbose 1
 if {[drt::detailed_route_num_drvs] > 0} {
     utl::error FLW 913 "Detailed route left [drt::detailed_route_num_drvs] violations."
 }

@@ -9,11 +9,13 @@ SPARES_ODB ?= $(FLOW_RESULTS)/6_final.odb
 FLOW_VARS ?= build/flow/objects/asap7/wimble_ahc/base/vars.sh
 OPENROAD_CHECK = openroad -exit -no_init -threads 4
 
-.PHONY: negative scan-shift-negative x-after-reset-negative clock-report-negative vt-share-negative spares-negative
+.PHONY: negative scan-shift-negative x-after-reset-negative clock-report-negative vt-share-negative spares-negative \
+        a1-bench-negative
 
 # Each target passes only when its check reports a mismatch (exit status 1).
 # A check that cannot run exits with 2, which fails the target too.
-negative: scan-shift-negative x-after-reset-negative clock-report-negative vt-share-negative spares-negative
+negative: scan-shift-negative x-after-reset-negative clock-report-negative vt-share-negative spares-negative \
+          a1-bench-negative
 
 # SCAN SHIFT: two neighbours of chain 0 swapped in the chain file
 scan-shift-negative:
@@ -58,3 +60,7 @@ vt-share-negative:
 # SPARES: one spare removed and the output of another connected
 spares-negative:
 	tests/cases/spares_broken/run.sh $(SPARES_ODB) $(FLOW_RESULTS)/spare_clusters.json flow/spares.json $(NEGATIVE_DIR)/spares_broken
+
+# A1 BENCH: the bench with the revision A1 define on the A0 RTL
+a1-bench-negative: a1-source
+	tests/cases/a1_bench/run.sh build/a1/source $(NEGATIVE_DIR)/a1_bench
