@@ -14,6 +14,7 @@ include tests/cases/negative.mk
 include eco/eco.mk
 include eco/a1/source.mk
 include eco/a1/a1.mk
+include eco/a1/checks.mk
 
 # MODELS
 model:
@@ -79,24 +80,27 @@ check-final-floorplan: final
 check-spares: final
 	python3 scripts/check_spares.py --odb $(FLOW_RESULTS)/6_final.odb --clusters $(FLOW_RESULTS)/spare_clusters.json --plan flow/spares.json
 
-# The whole sign-off of both revisions. The base's signoff runs beside its own checks and their failing cases, and
-# beside the ECO, which starts from the base's final database and then runs its own signoff and checks. Their output
-# goes to build/checks/own.log and build/checks/eco.log, shown when all have ended. Each part runs whatever the
-# others' verdicts, and the target fails if any fails.
-# The ECO's two routing stages wait on a lock that the base's signoff holds: the detailed router takes about 30 GB and
-# signoff's parallel checks several more, which together do not fit in the machine's memory. Once the lock is free,
-# the router has the cores to itself and takes the flow's thread count.
+# The whole sign-off of the three revisions. The base's signoff runs beside its own checks and their failing cases,
+# and beside the revisions made from its final database: A1, the metal fix, and then the next floorplan's ECO, which
+# starts from A1. The own checks' output goes to build/checks/own.log and the revisions' to build/checks/a1.log and
+# build/checks/eco.log, shown when all have ended. Each part runs whatever the others' verdicts, and the target fails
+# if any fails.
+# A1's route, A1's signoff and the ECO's routing stages take turns with the base's signoff on a router lock: the
+# detailed router takes up to 30 GB and a signoff's parallel checks several more, which together do not fit in the
+# machine's memory. Once the lock is free, the routers have the cores to themselves and take the flow's thread count.
+# The patched A1 source is made first, since both the own checks and the revisions read it.
 ROUTER_LOCK = $(PROJECT_DIR)/build/checks/router.lock
 
-signoff: final
+signoff: final a1-source
 	@mkdir -p build/checks
 	flock $(ROUTER_LOCK) signoff run $(SIGNOFF_CONFIG) --record -j 6 & base=$$!; sleep 10; \
 	  $(MAKE) --no-print-directory -k own-checks negative test_check_floorplan > build/checks/own.log 2>&1 & own=$$!; \
-	  $(MAKE) --no-print-directory eco-signoff ECO_ROUTE_PREFIX="flock $(ROUTER_LOCK)" ECO_ROUTE_CORES=$(FLOW_CORES) \
-	    > build/checks/eco.log 2>&1 & eco=$$!; \
+	  $(MAKE) --no-print-directory revisions A1_CORES=$(FLOW_CORES) A1_ROUTE_PREFIX="flock $(ROUTER_LOCK)" \
+	    A1_SIGNOFF_PREFIX="flock $(ROUTER_LOCK)" ECO_ROUTE_PREFIX="flock $(ROUTER_LOCK)" ECO_ROUTE_CORES=$(FLOW_CORES) \
+	    > build/checks/revisions.log 2>&1 & revisions=$$!; \
 	  wait $$base; status=$$?; \
 	  wait $$own || status=1; cat build/checks/own.log; \
-	  wait $$eco || status=1; cat build/checks/eco.log; exit $$status
+	  wait $$revisions || status=1; cat build/checks/revisions.log; exit $$status
 
 clean:
 	rm -rf build/*

@@ -1,7 +1,8 @@
 ECO_DIR     := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 ECO_PROJECT := $(abspath $(ECO_DIR)/..)
 
-ECO_BASE    ?= $(FLOW_RESULTS)/6_final.odb
+ECO_BASE    ?= $(A1_RESULTS)/6_final.odb
+ECO_SYNTH    = $(A1_RESULTS)/1_2_yosys.v
 ECO_RESULTS  = $(FLOW_BUILD)/results/asap7/wimble_ahc/eco
 ECO_SDC      = $(ECO_PROJECT)/constraints/wimble_ahc_flow.sdc
 ECO_CONFIG   = $(ECO_PROJECT)/signoff/wimble_ahc_eco.toml
@@ -31,8 +32,9 @@ ECO_ENV  = ECO_SDC=$(ECO_SDC) ECO_STRIP_WIDTH=$(ECO_STRIP_WIDTH) ECO_FILL_MARGIN
 eco: $(ECO_RESULTS)/6_final.gds
 
 # STAGES
-# The base is built first, and the ECO starts again whenever the base's database changes.
-$(ECO_RESULTS)/eco_0_base.odb: $(ECO_BASE) | final
+# The next floorplan carries the metal fix, so it starts from revision A1's final database, and again whenever that
+# changes.
+$(ECO_RESULTS)/eco_0_base.odb: $(ECO_BASE) | a1
 	mkdir -p $(ECO_RESULTS)
 	cp $< $@
 
@@ -65,7 +67,7 @@ eco-touched: eco
 	$(ECO_PROJECT)/scripts/touched_instances.py --base $(ECO_BASE) --eco $(ECO_RESULTS)/6_final.odb
 
 eco-floorplan: eco
-	$(ECO_PROJECT)/scripts/check_floorplan.py --odb $(ECO_RESULTS)/6_final.odb --synth-netlist $(FLOW_RESULTS)/1_2_yosys.v \
+	$(ECO_PROJECT)/scripts/check_floorplan.py --odb $(ECO_RESULTS)/6_final.odb --synth-netlist $(ECO_SYNTH) \
 	  --config $(FLOW_DIR)/config.mk --revision eco --base-odb $(ECO_BASE)
 
 # Insertion and skew at every corner with the ECO's extracted parasitics, macro clock pins included, as in the base.
@@ -79,19 +81,19 @@ eco-clocks: eco flow_vars
 eco-clock-spacing: eco
 	$(ECO_PROJECT)/scripts/check_clock_spacing.py --odb $(ECO_RESULTS)/6_final.odb --base $(ECO_BASE)
 
-# The ECO keeps every spare of the base, complete and unused.
+# The ECO keeps the spares that A1 connects as A1's patch connects them, and every other spare complete and unused.
 eco-spares: eco
 	$(ECO_PROJECT)/scripts/check_spares.py --odb $(ECO_RESULTS)/6_final.odb --clusters $(FLOW_RESULTS)/spare_clusters.json \
-	  --plan $(FLOW_DIR)/spares.json
+	  --plan $(FLOW_DIR)/spares.json --used $(A1_DIR)/patch.json
 
 eco-negative: eco
 	$(ECO_PROJECT)/tests/cases/eco_touched/run.sh $(ECO_BASE) $(ECO_CHECKS)/touched_negative
-	$(ECO_PROJECT)/tests/cases/eco_floorplan/run.sh $(ECO_RESULTS)/6_final.odb $(FLOW_RESULTS)/1_2_yosys.v $(ECO_BASE) \
+	$(ECO_PROJECT)/tests/cases/eco_floorplan/run.sh $(ECO_RESULTS)/6_final.odb $(ECO_SYNTH) $(ECO_BASE) \
 	  $(ECO_CHECKS)/floorplan_negative
 	$(ECO_PROJECT)/tests/cases/eco_clock_spacing/run.sh $(ECO_RESULTS)/6_final.odb $(ECO_BASE) $(ECO_CHECKS)/clock_spacing_negative
 
 # SIGN-OFF
-eco-signoff: eco
+eco-signoff: eco a1-synth
 	signoff run $(ECO_CONFIG) --record -j 10; status=$$?; \
 	  $(MAKE) --no-print-directory -k eco-checks eco-negative || status=1; exit $$status
 

@@ -67,15 +67,29 @@ def clock_fault(net, port):
     return "no port within 100 stages"
 
 
+# The patch names pins as instance/pin with bus brackets bare, which odb keeps escaped.
+def find_pin(block, path):
+    name, _, pin = path.rpartition("/")
+    inst = block.findInst(name) or block.findInst(name.replace("[", "\\[").replace("]", "\\]"))
+    return inst.findITerm(pin) if inst is not None else None
+
+
+def bare(iterm):
+    name = iterm.getInst().getName().replace("\\", "")
+    return f"{name}/{iterm.getMTerm().getName()}"
+
+
 def main():
     global MICRON
     parser = argparse.ArgumentParser()
     parser.add_argument("--odb", required=True)
     parser.add_argument("--clusters", required=True, help="spare_clusters.json written by the spares step")
     parser.add_argument("--plan", required=True, help="flow/spares.json")
+    parser.add_argument("--used", help="patch.json of a metal-only revision, which lists the spares it connects")
     args = parser.parse_args()
 
     plan = load_json(args.plan, "plan")
+    patch = load_json(args.used, "patch") if args.used else None
     planned = [cluster["name"] for cluster in load_json(args.clusters, "cluster list")["clusters"]]
     expected = {f"{entry['kind']}_{index}": entry["master"] for entry in plan["cluster"] for index in range(entry["count"])}
     expected.update({f"tie_{index}": plan["tie"]["master"] for index in range(plan["tie"]["count"])})
@@ -93,14 +107,41 @@ def main():
         if match:
             spares.setdefault(match.group(1), {})[f"{match.group(2)}_{match.group(3)}"] = inst
 
+    # PINS THE PATCH CONNECTS
+    # Each input joins the net of the pin that the patch names, each output drives the new net that it names, and
+    # every pin the patch leaves out keeps the rules of an unused spare.
+    used = {}
+    sinks = {}
+    if patch is not None:
+        try:
+            for entry in patch["spares"]:
+                used[entry["instance"]] = entry
+                for pin, source in entry["pins"].items():
+                    sinks.setdefault(source, set()).add(f"{entry['instance']}/{pin}")
+            for load in patch["loads"]:
+                sinks.setdefault(load["to"], set()).add(load["pin"])
+        except (KeyError, TypeError, AttributeError) as error:
+            print(f"spares check: the patch {args.used} lacks {error}")
+            sys.exit(2)
+    used_clusters = {SPARE.match(name).group(1) if SPARE.match(name) else name for name in used}
+
     # SPARES BY KIND
     kinds = {master: 0 for master in expected.values()}
+    kinds_used = {}
     for cells in spares.values():
         for inst in cells.values():
             kinds[inst.getMaster().getName()] = kinds.get(inst.getMaster().getName(), 0) + 1
+            if inst.getName() in used:
+                kinds_used[inst.getMaster().getName()] = kinds_used.get(inst.getMaster().getName(), 0) + 1
+
+    def left(count, taken):
+        return f"  used {taken:3}  left {count - taken:5}" if patch is not None else ""
+
     for master, count in sorted(kinds.items()):
-        print(f"INFO  kind           {master:24} {count:5}  planned {len(planned) * list(expected.values()).count(master):5}")
-    print(f"INFO  kind           {'all':24} {sum(kinds.values()):5}  planned {len(planned) * len(expected):5}")
+        print(f"INFO  kind           {master:24} {count:5}  planned {len(planned) * list(expected.values()).count(master):5}"
+              + left(count, kinds_used.get(master, 0)))
+    print(f"INFO  kind           {'all':24} {sum(kinds.values()):5}  planned {len(planned) * len(expected):5}"
+          + left(sum(kinds.values()), sum(kinds_used.values())))
 
     # SPARES BY CLUSTER
     complete = {}
@@ -113,8 +154,9 @@ def main():
         x = sum(point[0] for point in points) / len(points) if points else math.nan
         y = sum(point[1] for point in points) / len(points) if points else math.nan
         good = not short and not wrong and name in planned
+        taken = sum(1 for inst in cells.values() if inst.getName() in used)
         print(f"INFO  cluster        {name}  centre {x:7.2f} {y:7.2f} um  {len(cells)}/{len(expected)} cells  "
-              f"{'complete' if good else 'INCOMPLETE'}")
+              f"{'complete' if good else 'INCOMPLETE'}" + (f"  used {taken:2}  left {len(cells) - taken:2}" if patch is not None else ""))
         if good:
             complete[name] = (x, y)
         elif name not in planned:
@@ -150,11 +192,16 @@ def main():
                 continue
             if any(iterm.getSigType() == "CLOCK" for iterm in inst.getITerms()):
                 flops += 1
+                if label in used and not inst.isDoNotTouch():
+                    touchable.append(label)
             elif not inst.isDoNotTouch():
                 touchable.append(label)
+            named = used[label]["pins"] if label in used else {}
             for iterm in inst.getITerms():
                 net = iterm.getNet()
                 pin = f"{label}/{iterm.getMTerm().getName()}"
+                if iterm.getMTerm().getName() in named:
+                    continue
                 if iterm.isOutputSignal():
                     if net is not None and (len(net.getITerms()) > 1 or len(net.getBTerms()) > 0):
                         open_outputs.append(f"{pin} on {net.getName()}")
@@ -170,12 +217,61 @@ def main():
                 elif net is None or net.getName() not in ties[name]:
                     untied.append(f"{pin} on {net.getName() if net else 'no net'}")
     count = sum(len(cells) for cells in spares.values())
-    report("outputs", not open_outputs, listing(open_outputs) or f"every output of {count} spares open")
-    report("inputs", not untied, listing(untied) or "every input on a tie net of its own cluster")
+    if patch is None:
+        report("outputs", not open_outputs, listing(open_outputs) or f"every output of {count} spares open")
+        report("inputs", not untied, listing(untied) or "every input on a tie net of its own cluster")
+    else:
+        report("outputs", not open_outputs, listing(open_outputs)
+               or f"every output of {count - len(used)} unused spares open, and every output the patch leaves out")
+        report("inputs", not untied, listing(untied)
+               or "every input on a tie net of its own cluster, except those the patch connects")
     report("clock", not unclocked, listing(unclocked) or f"{flops} spare flops on ungated leaves of {port}")
     report("scan", not scanned, listing(scanned) or f"SI and SE of {flops} spare flops tied")
-    report("dont_touch", not touchable, listing(touchable) or "every spare gate, tie cell and tie net dont_touch")
+    report("dont_touch", not touchable, listing(touchable) or "every spare gate, tie cell and tie net dont_touch"
+           + (f", the {len(used)} used spares included" if patch is not None else ""))
     report("placed", not unplaced, listing(unplaced) or f"{count} spares placed")
+
+    # USED SPARES
+    if patch is not None:
+        wrong = []
+        pins = 0
+        for label, entry in sorted(used.items()):
+            inst = block.findInst(label)
+            match = SPARE.match(label)
+            if inst is None or match is None:
+                wrong.append(f"{label} is no spare of the database")
+                continue
+            if (match.group(1), match.group(2)) != (entry.get("cluster"), entry.get("kind")):
+                wrong.append(f"{label} is not the {entry.get('kind')} of {entry.get('cluster')} that the patch says")
+            for pin, target in entry["pins"].items():
+                iterm = inst.findITerm(pin)
+                if iterm is None:
+                    wrong.append(f"{label} has no pin {pin}")
+                    continue
+                net = iterm.getNet()
+                on = net.getName() if net is not None else "no net"
+                pins += 1
+                if iterm.isOutputSignal():
+                    if net is None or on != target:
+                        wrong.append(f"{label}/{pin} on {on}, patch {target}")
+                        continue
+                    loads = {bare(other) for other in net.getITerms() if other.isInputSignal()}
+                    drivers = [other for other in net.getITerms() if other.isOutputSignal()]
+                    expected_loads = sinks.get(f"{label}/{pin}", set())
+                    if loads != expected_loads or len(drivers) != 1 or net.getBTerms():
+                        extra = loads - expected_loads
+                        lost = expected_loads - loads
+                        wrong.append(f"{label}/{pin} net {on} with {len(drivers)} drivers, {len(net.getBTerms())} ports"
+                                     + (f", loads not in the patch {listing(extra)}" if extra else "")
+                                     + (f", missing {listing(lost)}" if lost else ""))
+                else:
+                    driver = find_pin(block, target)
+                    if driver is None or driver.getNet() is None:
+                        wrong.append(f"{label}/{pin}: the patch's driving pin {target} is not in the database or drives no net")
+                    elif net is None or net.getId() != driver.getNet().getId():
+                        wrong.append(f"{label}/{pin} on {on}, patch {target} on {driver.getNet().getName()}")
+        report("used", not wrong, listing(wrong)
+               or f"{len(used)} spares in {len(used_clusters)} clusters, {pins} pins connected as the patch says")
 
     # LOGIC CELLS
     logic = spare_logic = 0
@@ -189,7 +285,10 @@ def main():
           " (standard cells less taps, fill, decap, buffers and ties)")
 
     # REACH
+    # A revision that uses spares reports the reach of the clusters it left untouched, and the limit is the base's.
     reach = plan["reach_um"]
+    if patch is not None:
+        complete = {name: point for name, point in complete.items() if name not in used_clusters}
     farthest, farthest_name, registers = 0.0, "", 0
     for inst in block.getInsts():
         if not inst.getMaster().getName().startswith(("SDF", "DFF")) or SPARE.match(inst.getName()):
@@ -199,7 +298,10 @@ def main():
         if nearest > farthest:
             farthest, farthest_name = nearest, inst.getName()
         registers += 1
-    if not complete or not registers:
+    if patch is not None:
+        print(f"INFO  reach          farthest of {registers} registers from a complete cluster left "
+              f"({len(complete)} of {len(planned)} untouched): {farthest_name} at {farthest:.1f} um (base limit {reach:g})")
+    elif not complete or not registers:
         report("reach", False, f"{len(complete)} complete clusters, {registers} registers")
     else:
         report("reach", farthest <= reach, f"farthest of {registers} registers from a complete cluster: {farthest_name}"

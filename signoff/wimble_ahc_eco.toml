@@ -1,15 +1,15 @@
 include = ["signoff/wimble_ahc_eco.limits.toml", "signoff/wimble_ahc.limits.toml"]
-design = "design.json"
+design = "eco/a1/design.json"
 patience = 4
 
 [files]
-synth = "build/flow/results/asap7/wimble_ahc/base/1_2_yosys.v"
+synth = "build/flow/results/asap7/wimble_ahc/a1/1_2_yosys.v"
 odb = "build/flow/results/asap7/wimble_ahc/eco/6_final.odb"
 gds = "build/flow/results/asap7/wimble_ahc/eco/6_final.gds"
 
 # FROZEN BASE
 [frozen]
-start = "build/flow/results/asap7/wimble_ahc/base/6_final.odb"
+start = "build/flow/results/asap7/wimble_ahc/a1/6_final.odb"
 keep = ["clock_tree", "logic", "outline", "pins", "pin_order"]
 except = ["fill_*", "fetch_valid"]
 reason = "the late I/O change moves the fill bus, in its order, to the north half of the west edge. fetch_valid keeps its place, but its neighbour on the north edge was fill_data[287], which has left"

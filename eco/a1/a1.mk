@@ -43,3 +43,22 @@ $(A1_RESULTS)/6_final.gds: $(A1_RESULTS)/6_1_fill.odb $(FLOW_DIR)/final_pre.tcl
 clean_a1:
 	rm -rf $(A1_RESULTS) $(FLOW_BUILD)/logs/asap7/wimble_ahc/a1 $(FLOW_BUILD)/reports/asap7/wimble_ahc/a1 \
 	  $(FLOW_BUILD)/objects/asap7/wimble_ahc/a1
+
+# SIGN-OFF
+# The sign-off takes the router lock, as the base's does, when make signoff passes it in A1_SIGNOFF_PREFIX.
+A1_CONFIG = $(PROJECT_DIR)/signoff/wimble_ahc_a1.toml
+A1_SIGNOFF_PREFIX ?=
+
+.PHONY: a1-signoff revisions
+
+a1-signoff: a1 a1-synth a1-source
+	$(A1_SIGNOFF_PREFIX) signoff run $(A1_CONFIG) --record -j 6; status=$$?; \
+	  $(MAKE) --no-print-directory -k a1-checks a1-negative || status=1; exit $$status
+
+# Both revisions made from the base: A1 first, then its sign-off beside the next floorplan's ECO, which starts from
+# A1's database. Their output goes to build/checks/a1.log and build/checks/eco.log.
+revisions: a1 a1-synth a1-source
+	@mkdir -p build/checks
+	$(MAKE) --no-print-directory a1-signoff > build/checks/a1.log 2>&1 & a1=$$!; \
+	  $(MAKE) --no-print-directory eco-signoff > build/checks/eco.log 2>&1; status=$$?; \
+	  wait $$a1 || status=1; cat build/checks/a1.log build/checks/eco.log; exit $$status

@@ -37,7 +37,8 @@ set rewired [dict create]
 
 # SPARE OUTPUTS
 # A used spare must be unused in the base and of the kind that the patch names. Its dont_touch, which odb enforces on
-# connections too, is lifted while it is connected and set again at the end.
+# connections too, is lifted while it is connected and set again at the end. The new nets are dont_touch as well, so
+# that no later repair buffers the patch.
 foreach spare [dict get $patch spares] {
     set inst [$block findInst [dict get $spare instance]]
     if {$inst eq "NULL"} {
@@ -60,6 +61,7 @@ foreach spare [dict get $patch spares] {
             }
             set net [odb::dbNet_create $block $name]
             $iterm connect $net
+            $net setDoNotTouch 1
             dict set rewired $name 1
         }
     }

@@ -27,13 +27,17 @@ foreach net $rewired {
 # it up nor move it. The wire itself is detached and attached again after the route, and must come back unchanged.
 # Clock nets under the tree's non-default rule are fenced as in the I/O ECO. Fill stays in place, since the patch
 # changes no cell.
+# A fence strip on M2 or M3 is left out only over the cells of the rewired nets, whose pins the router must reach. Over
+# any other cell it stays, since the held nets need no pin access.
 set cells [dict create]
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isCore]} continue
-    set box [$inst getBBox]
-    for {set column [expr {[$box xMin] / $::fence_grid}]} {$column <= [$box xMax] / $::fence_grid} {incr column} {
-        for {set row [expr {[$box yMin] / $::fence_grid}]} {$row <= [$box yMax] / $::fence_grid} {incr row} {
-            dict lappend cells $column,$row $inst
+foreach net $rewired {
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set box [$inst getBBox]
+        for {set column [expr {[$box xMin] / $::fence_grid}]} {$column <= [$box xMax] / $::fence_grid} {incr column} {
+            for {set row [expr {[$box yMin] / $::fence_grid}]} {$row <= [$box yMax] / $::fence_grid} {incr row} {
+                dict lappend cells $column,$row $inst
+            }
         }
     }
 }
@@ -65,8 +69,17 @@ foreach net [$block getNets] {
     $net setSpecial
     dict set held $net [list $wire $opcodes $guides $fences]
 }
-utl::info FLW 912 "[dict size $held] nets held as special nets, $fence_count fences for the clock rule;\
-    [llength $rewired] rewired nets to route."
+
+# Nets without a wire, ports that nothing reads among them, are held as well, since the router would give a lone
+# pin its access vias.
+set bare {}
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [dict exists $skip $net]} continue
+    $net setSpecial
+    lappend bare $net
+}
+utl::info FLW 912 "[dict size $held] routed nets held as special nets, $fence_count fences for the clock rule,\
+    [llength $bare] nets without a wire held; [llength $rewired] rewired nets to route."
 
 # ROUTE
 # Only the rewired nets are routed, on the patch's layers. A pin without access (DRT-1231) stops the stage: no held
@@ -118,10 +131,16 @@ dict for {net kept} $held {
         lappend changed [$net getName]
     }
 }
+foreach net $bare {
+    $net clearSpecial
+    if {[$net getWire] ne "NULL"} {
+        lappend changed [$net getName]
+    }
+}
 if {[llength $changed]} {
     utl::error FLW 915 "[llength $changed] held nets came out of the router with another wire: [lrange $changed 0 9]"
 }
-utl::info FLW 916 "[dict size $held] held nets released with their wires unchanged."
+utl::info FLW 916 "[dict size $held] held nets released with their wires unchanged, [llength $bare] still without one."
 
 # LAYERS OF THE PATCH
 set layers [dict create]
