@@ -61,7 +61,6 @@ foreach spare [dict get $patch spares] {
             }
             set net [odb::dbNet_create $block $name]
             $iterm connect $net
-            $net setDoNotTouch 1
             dict set rewired $name 1
         }
     }
@@ -104,7 +103,13 @@ foreach load [dict get $patch loads] {
 }
 
 foreach spare [dict get $patch spares] {
-    [$block findInst [dict get $spare instance]] setDoNotTouch 1
+    set inst [$block findInst [dict get $spare instance]]
+    $inst setDoNotTouch 1
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            [$iterm getNet] setDoNotTouch 1
+        }
+    }
 }
 
 # REWIRED NETS
