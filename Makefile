@@ -11,10 +11,10 @@ all: final
 include flow/flow.mk
 include flow/views.mk
 include tests/cases/negative.mk
-include eco/eco.mk
 include eco/a1/source.mk
 include eco/a1/a1.mk
 include eco/a1/checks.mk
+include eco/eco.mk
 
 # MODELS
 model:

@@ -152,6 +152,31 @@ The plan was reviewed before design work by readers with no part in it, who work
      - Medium
      - No design change. The *Wimble-AHC interface* (Reset) requires core resets of one slice to be at least the DMA engine's longest fill latency apart.
      - Message model run ``messages-two-resets``, an expected failure that stays listed in ``make model``. No bench case yet.
+   * - R17
+     - A fix placed at a point or cycle other than the RTL's passes the bench, which cannot tell, but leaves a register whose next state differs from the A1 RTL.
+     - High
+     - The A1 RTL is written at the netlist fix's point and cycle (plan, Revision A1).
+     - ``equiv`` and ``rtl`` of ``wimble_ahc_a1`` and ``wimble_ahc_eco``, register by register against the A1 RTL and its synthesis.
+   * - R18
+     - The ECO route's unrouting of nets cut on their pins, and its full reroute after DRT-1231, would reroute kept nets and rewrite every routing mask.
+     - High
+     - A1's route holds every net outside the patch as special wires and stops on DRT-1231. Neither the retry nor the unrouting runs there.
+     - ``[[goal]]`` on ``nets_rerouted`` (at most the patch's 22 nets) and ``[frozen] layers`` of ``wimble_ahc_a1``. The route stage also fails if a held net comes back with another wire.
+   * - R19
+     - The bench is at its limit of twelve runs, and an A1 bench that learned its revision from ``ID`` would pass an unpatched netlist.
+     - Medium
+     - The A1 rules are chosen by the bench define of A1's design file, never by reading ``ID``. No run is added.
+     - ``make a1-bench-negative``, the A1 bench against A0's RTL, which must fail on ``CNT_EXCEED`` and ``ID``.
+   * - R20
+     - The next floorplan's spare check fails on every spare that A1 uses.
+     - Medium
+     - The spare check reads A1's list of used spares in both A1 and the next floorplan.
+     - ``make a1-spares`` and ``make eco-spares``, and the negative cases ``a1-spares-negative`` and ``a1-spares-base-negative``.
+   * - R21
+     - A1's router beside A1's sign-off does not fit in memory.
+     - Medium
+     - A1's route, A1's sign-off and the I/O ECO's routing take the router lock in turn with the base's sign-off.
+     - ``make signoff`` from an empty build folder (the release run).
 
 Mutant survivors
 ----------------

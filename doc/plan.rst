@@ -899,10 +899,87 @@ Every spare input, the flops' D, SI and SE included, is tied low by the cluster'
 
 The spares are added by a flow step after global placement, after the scan chains are stitched, and are legalized with the rest. An own check reads the final database of each revision and reports the spares by kind and by cluster, the logic cells with and without them, and the largest distance from any register to its nearest complete cluster. It fails on a missing or incomplete cluster, an output that is connected, an input that is not tied, and a register more than 30 um from a complete cluster.
 
+Revision A1
+-----------
+
+The specification's revision A1 counts in ``CNT_EXCEED`` only the descriptors sent with both ``conform`` and ``path_error`` clear, and reads ``0x4148_4302`` from ``ID`` (*Wimble-AHC interface*, Function revisions). We make it on A0's final database with spare cells alone, so that the base layers and the upper metal masks are reused, and sign it off as the level ``wimble_ahc_a1``. The next floorplan's ECO then starts from A1's database, so that it carries the fix. The RTL, bench and model change lives in a patch that make applies to a copy of the sources. ``rtl/``, ``tb/``, ``design.json`` and the base's flow stay as they are, so that ``make`` rebuilds A0 exactly.
+
+Fix points
+~~~~~~~~~~
+
+We read A0's routed timing around both changes, with sign-off's extracted parasitics at SS, and put each fix where a spare's wire fits the slack:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Point and cycle
+     - A0's slack there (setup, hold)
+   * - ``CNT_EXCEED``
+     - The D input of ``count_exceed`` in the lookup's descriptor stage, gated with ``s2_send_error``. That register holds the slot's path error in the same cycle, and ``desc_path_error`` is loaded from the same value. The netlist ANDs the register's old D function with the flop's inverted output, 4 to 6 um from both.
+     - +305.5 ps, +91.0 ps
+   * - ``ID``
+     - The D inputs of ``prdata[0]`` and ``prdata[1]``, in the APB read cycle. Both bits flip when a local read of word 0 loads the register, which turns the old 01 into 10.
+     - +5,166.6 ps and +5,172.4 ps (``apb_pclk``, 10 ns), +78.5 ps and +83.3 ps
+
+The counter's increment a cycle later, gated with ``desc_path_error``, has 603.7 ps of setup slack, but that register sits 137 um from the counter and its output inverter 190 um. The early point needs no wire longer than 10 um, so we took it and wrote the A1 RTL at the same point and cycle. ``equiv`` and ``rtl`` prove each register's next state against it.
+
+The read of ``ID`` is decoded from existing nets: ``serve_local`` is the inverted output of the OAI21 that feeds the hold term of ``prdata``, word 0 is the AND of the net for words 0 and 1 with the inverted address bit 2, ``pwrite`` comes from its input buffer, and the APB reset from the inverted output of its synchronizer's last flop.
+
+Spares used
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Spare
+     - Kind
+     - Position (um)
+     - Function
+   * - ``spare_c02_NAND2_3``
+     - NAND2x1
+     - 93.1, 20.0
+     - ``count_exceed``'s old D function and not ``s2_send_error``, inverted
+   * - ``spare_c02_INV_2``
+     - INVx2
+     - 94.3, 20.0
+     - the new D of ``count_exceed``
+   * - ``spare_c00_NAND2_4``
+     - NAND2x1
+     - 15.9, 19.2
+     - not word 0
+   * - ``spare_c00_NOR2_3``
+     - NOR2x1
+     - 15.6, 19.7
+     - local access that is a read
+   * - ``spare_c00_NAND2_3``
+     - NAND2x1
+     - 15.4, 19.2
+     - not (local read out of reset)
+   * - ``spare_c00_NOR2_1``
+     - NOR2x1
+     - 15.7, 19.4
+     - local read of ``ID``
+   * - ``spare_c00_INV_2``
+     - INVx2
+     - 15.2, 20.8
+     - its complement
+   * - ``spare_c00_XNOR2_0``, ``spare_c00_XNOR2_1``
+     - XNOR2x1
+     - 18.2, 19.7 and 18.6, 19.4
+     - the new D of ``prdata[0]`` and ``prdata[1]``
+
+The patch, with each spare's pins and the three moved loads, is ``eco/a1/patch.json``. Its connections change 22 nets: the nine new spare outputs, the nine nets that the spares' inputs join (``u_engine/u_lookup/_1168_`` and ``_1002_``, ``u_apb/_1697_``, ``_1794_``, ``_0736_``, ``_0717_`` and ``_0718_``, ``net728`` and ``u_apb_reset/_2_``), and the four tie nets of clusters c00 and c02 that they leave. The used spares and the new nets are dont_touch. Clusters c00 and c02 keep 21 and 26 of their 28 spares. The other 23 stay complete.
+
+Masks and route
+~~~~~~~~~~~~~~~
+
+No cell is added, removed, moved or resized, fill included. The patch routes on M2 and M3 only, and reaches the cell pins through V1, so the masks of M1, V1, M2, V2 and M3 change and all others, V0 and V3 upwards, are reused. The route stage makes every net outside the 22 special for its duration, with its wire copied into special wires, nets without a wire too, fences the clock nets under the tree's rule as the I/O ECO does, and routes the 22 nets alone. Afterwards each held net gets its wire back and must come out unchanged. A pin without access (DRT-1231) stops the stage, since no held net may give up its wire, and nets cut inside their own pins are not unrouted here. A fence strip on M2 or M3 is left out only over the cells on the 22 nets.
+
 The late I/O change
 -------------------
 
-The next floorplan moves the ``fill_`` pins to the north half of the west edge, tightens the header budget to 625 ps and the fetch budget to 680 ps. Both revisions ship, and the change is made as an ECO on the routed base database.
+The next floorplan moves the ``fill_`` pins to the north half of the west edge, tightens the header budget to 625 ps and the fetch budget to 680 ps. It ships beside A0 and A1, and the change is made as an ECO on A1's routed database, so that the next floorplan carries the metal fix.
 
 The base layout prepares for it:
 
@@ -917,4 +994,4 @@ The ECO moves the ``fill_`` pins in the same order, so that the pin nearest the 
 - The SRAMs and the pins on the other edges stay where they are.
 - At most 3% of the standard-cell instances are added or moved, about 1,600 of some 55,000 after hold repair (estimate). The ECO needs about 290 port buffers and a few resized drivers.
 
-The ECO changes no logic, so its netlist is proved equivalent to the frozen RTL, and the instances it touched are reported against the 3% limit.
+The ECO changes no logic, so its netlist is proved equivalent to A1's RTL, and the instances it touched are reported against the 3% limit and against A1's database. Its spare check reads A1's list of used spares.

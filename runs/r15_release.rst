@@ -159,7 +159,7 @@ R16 was ``make signoff`` from an empty build folder at ``6d9e7fc`` on 14 threads
 - ``SIGNOFF PASS wimble_ahc_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record``
 - every own check passed on both revisions, ``SCAN SHIFT PASS`` and ``spares check: all pass`` among them, and every negative case failed as intended.
 
-Its sign-off figures equal R15's: setup +26.2 ps at SS, hold +8.1 / +10.8 / +4.4 ps at SS / TT / FF on the base (+8.2 / +10.8 / +4.5 ps on the second revision), 61,909 and 62,183 placed cells, ``clk`` skew 71.6 ps at SS and 66.8 ps at FF. ``runs/signoff.csv`` as R16 wrote it equals R15's. ``make views`` then ran on R16's build without an error. The slow and fast models of both revisions passed the model check at all 1,356 port bits with 40 ps of setup and 25 ps of hold margin, and its negative case (the slow model given as the fast one) failed as intended with 673 misses.
+Its sign-off figures equal R15's: setup +26.2 ps at SS, hold +8.2 / +10.8 / +4.4 ps at SS / TT / FF on the base (+8.3 / +10.9 / +4.5 ps on the second revision; sign-off reads 8.15 and 8.25 ps at SS, given here rounded half up), 61,909 and 62,183 placed cells, ``clk`` skew 71.6 ps at SS and 66.8 ps at FF. ``runs/signoff.csv`` as R16 wrote it equals R15's. ``make views`` then ran on R16's build without an error. The slow and fast models of both revisions passed the model check at all 1,356 port bits with 40 ps of setup and 25 ps of hold margin, and its negative case (the slow model given as the fast one) failed as intended with 673 misses.
 
 Typical-corner views
 --------------------

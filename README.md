@@ -23,21 +23,21 @@ Figures are from the runs named, each recorded under `runs/`. The SRAM views are
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Core clock at SS (0.63 V, 100 C) | 800 MHz, setup slack at least 0 | +26.2 ps with extracted parasitics, both modes, both revisions (sign-off; R14 +28.0) | R15 |
-| Hold at SS, TT and FF | slack at least 0 | +8.2 ps at SS, +10.8 ps at TT, +4.4 ps at FF, both modes, both revisions (sign-off) | R15 |
+| Core clock at SS (0.63 V, 100 C) | 800 MHz, setup slack at least 0 | +26.2 ps with extracted parasitics, both modes, both revisions (sign-off; R14 +28.0) | R16 |
+| Hold at SS, TT and FF | slack at least 0 | +8.2 ps at SS, +10.8 ps at TT, +4.4 ps at FF on the base, +8.3, +10.9 and +4.5 ps on the second revision, both modes (sign-off, which reads 8.15 and 8.25 ps at SS; rounded half up) | R16 |
 | Hit throughput | at least 400 M requests/s | 400.0 M/s (`FIGURE hit_mrps`) | R14, bench `+test=workload` |
 | Hit latency | at most 7 edges, request to descriptor | 6 edges in the workload | bench `+test=workload` |
 | Miss throughput | about 21 M/s at 32 entries and 1.5 us | 28.3 M/s at 43 entries and a 1,200-cycle fill | R14, bench `+test=miss` |
-| Size | about 48,000 cells, `OUTSTANDING_FETCHES` 16 to 48 | 47,100 logic cells in the synthesized netlist at 43 entries (sign-off); in the final database 47,406 without the spares and 48,056 with them (own spare check, which leaves out buffers and ties, so 650 of the 700 spares count) | R15 |
-| SLVT share | at most 25% of cells | 16.1% of 61,909 cells in the final database | R15 |
-| Clock insertion and skew | at most 350 ps and 80 ps at every corner | `clk`: mean 251.8 ps, latest 290.3 ps, skew 71.6 ps at SS; mean 168.7 ps, latest 212.3 ps, skew 66.8 ps at FF, macro clock pins included, with the final parasitics (own clock report; ECO 71.0 ps at SS); `apb_pclk` skew 37.7 and 24.2 ps; clock-pin slew 53.5 ps, limit 60 (sign-off) | R15 |
+| Size | about 48,000 cells, `OUTSTANDING_FETCHES` 16 to 48 | 47,100 logic cells in the synthesized netlist at 43 entries (sign-off); in the final database 47,406 without the spares and 48,056 with them (own spare check, which leaves out buffers and ties, so 650 of the 700 spares count) | R16 |
+| SLVT share | at most 25% of cells | 16.1% of 61,909 cells in the final database | R16 |
+| Clock insertion and skew | at most 350 ps and 80 ps at every corner | `clk`: mean 251.8 ps, latest 290.3 ps, skew 71.6 ps at SS; mean 168.7 ps, latest 212.3 ps, skew 66.8 ps at FF, macro clock pins included, with the final parasitics (own clock report; ECO 71.0 ps at SS); `apb_pclk` skew 37.7 and 24.2 ps; clock-pin slew 53.5 ps, limit 60 (sign-off) | R16 |
 | Starting utilization and outline | 53%, 1.6:1, long edges north and south, die at most 41,800 um2 | 52.91%, 255.4 x 159.8 um core (1.598:1), die 41,728 um2 | R14 floorplan check |
 | Pins, layers and ECO strip | sides of the plan, signals on M1 to M7, north half of the west edge free | all 1,360 pins on their edges in order, routing M2 to M7, no cell in the 5.4 um strip | R14 floorplan check |
-| Spare cells | planned set for metal-only fixes | 25 complete clusters of 28 spares and 2 tie cells, every register within 26.1 um of one, outputs open (own spare check) | R15 |
+| Spare cells | planned set for metal-only fixes | 25 complete clusters of 28 spares and 2 tie cells, every register within 26.1 um of one, outputs open (own spare check) | R16 |
 | Scan | full scan, nine chains | 10,157 scan flops on nine chains (the 100 spare flops on none), every scan input buffered; a pattern shifted through every chain of the final netlist | R14 |
-| Static IR drop | at most 3% per rail | 1.51% (10.6 mV), worst rail (sign-off) | R15 |
-| DRC and LVS | no class of error beyond a stock block's | DRC passed on 89 of 442 windows drawn by the check, LVS passed (sign-off) | R15 |
-| Late I/O change (ECO) | both revisions signed off, at most 3% of instances touched, no clock cell touched, no clock net rerouted | SIGNOFF PASS for `wimble_ahc_eco` (setup +26.2 ps at SS, hold +4.5 ps at FF, 625/680 ps budgets applied); 274 port buffers added (0.44% of 61,909), no cell of the base moved or resized; 0 of 1,557 clock-tree cells and 0 of 1,559 clock nets changed (own touched-instance report); ECO wires at least 0.054 um from clock wires under the rule on M2 and M3 (rule 0.036) and 0.072 um on M4 and M5 (rule 0.048) (own spacing check) | R15 |
+| Static IR drop | at most 3% per rail | 1.51% (10.6 mV), worst rail (sign-off) | R16 |
+| DRC and LVS | no class of error beyond a stock block's | DRC passed on 89 of 442 windows drawn by the check, LVS passed (sign-off) | R16 |
+| Late I/O change (ECO) | both revisions signed off, at most 3% of instances touched, no clock cell touched, no clock net rerouted | SIGNOFF PASS for `wimble_ahc_eco` (setup +26.2 ps at SS, hold +4.5 ps at FF, 625/680 ps budgets applied); 274 port buffers added (0.44% of 61,909), no cell of the base moved or resized; 0 of 1,557 clock-tree cells and 0 of 1,559 clock nets changed (own touched-instance report); ECO wires at least 0.054 um from clock wires under the rule on M2 and M3 (rule 0.036) and 0.072 um on M4 and M5 (rule 0.048) (own spacing check) | R16 |
 
 The bench passes all twelve runs on the RTL through `signoff`, with mutants caught 27 of 30 over all modules and 20 of 20 in control logic, and 99.2% of lines and 98.6% of branches covered (run R10; the same figures in R14's sign-off). Two survivors change only the order in which waiting fetch requests leave, which the interface note leaves free. The third leaves two ways of each set without a scrub refresh, which shows only after a stamp wrap of 2^23 ticks; the long run `make bench-long` catches it in about 14 minutes, outside sign-off's time. `signoff run --early` on the placed database of R05 passes its sdc, constrained, exceptions and tap checks (45,386 timed endpoints, 18 exceptions).
 
@@ -54,6 +54,7 @@ The RTL, the testbench and `design.json` are frozen at commit `24b9b51`. Since t
 | `constraints/` | SDC for the flow and for the sign-off modes `func` and `shift` |
 | `flow/` | OpenROAD-flow-scripts configuration, hooks, floorplan, pin and scan scripts |
 | `scripts/` | The project's own checks and the CI driver |
+| `eco/` | The late I/O change's ECO, and revision A1's metal fix: its spare connections, route, RTL and bench patch and design file |
 | `signoff/` | Sign-off configuration, the specification's limits and the open items |
 | `doc/` | Plan, interface specification, integration notes and design review |
 | `runs/` | Runs table and a record of each run that decided something |
