@@ -916,7 +916,7 @@ We read A0's routed timing around both changes, with sign-off's extracted parasi
      - Point and cycle
      - A0's slack there (setup, hold)
    * - ``CNT_EXCEED``
-     - The D input of ``count_exceed`` in the lookup's descriptor stage, gated with ``s2_send_error``. That register holds the slot's path error in the same cycle, and ``desc_path_error`` is loaded from the same value. The netlist ANDs the register's old D function with the flop's inverted output, 4 to 6 um from both.
+     - The D input of ``count_exceed`` in the lookup's descriptor stage, gated with ``s2_send_error``. That register holds the slot's path error in the same cycle, and ``desc_path_error`` is loaded from the same value. The netlist ANDs the register's old D function with that flop's inverted output, in cluster c02 about 6 um away.
      - +305.5 ps, +91.0 ps
    * - ``ID``
      - The D inputs of ``prdata[0]`` and ``prdata[1]``, in the APB read cycle. Both bits flip when a local read of word 0 loads the register, which turns the old 01 into 10.
@@ -924,10 +924,12 @@ We read A0's routed timing around both changes, with sign-off's extracted parasi
 
 The counter's increment a cycle later, gated with ``desc_path_error``, has 603.7 ps of setup slack, but that register sits 137 um from the counter and its output inverter 190 um. The early point needs no wire longer than 10 um, so we took it and wrote the A1 RTL at the same point and cycle. ``equiv`` and ``rtl`` prove each register's next state against it.
 
-The read of ``ID`` is decoded from existing nets: ``serve_local`` is the inverted output of the OAI21 that feeds the hold term of ``prdata``, word 0 is the AND of the net for words 0 and 1 with the inverted address bit 2, ``pwrite`` comes from its input buffer, and the APB reset from the inverted output of its synchronizer's last flop.
+The read of ``ID`` is decoded from existing nets: ``serve_local`` is the inverted output of the OAI21 that feeds the hold term of ``prdata``, word 0 is the AND of the nets for words 0 and 1 and for a word other than 1, ``pwrite`` comes inverted from behind its input buffer, and the APB reset from the inverted output of its synchronizer's last flop.
 
 Spares used
 ~~~~~~~~~~~
+
+All nine spares come from cluster c02, at 91 to 95 um east and 20 um north. Cluster c00 lies nearer the APB logic, but one of its tie nets, which every used two-input spare leaves, runs on M4 in A0, and its new route would change the V3 and M4 masks. Both of c02's tie nets, and every net that the spares' inputs join, lie on M1 to M3 in A0. The APB paths then run about 70 um to the cluster and back, which the 10 ns ``apb_pclk`` period absorbs many times over.
 
 .. list-table::
    :header-rows: 1
@@ -944,37 +946,37 @@ Spares used
      - INVx2
      - 94.3, 20.0
      - the new D of ``count_exceed``
-   * - ``spare_c00_NAND2_4``
+   * - ``spare_c02_NAND2_0``
      - NAND2x1
-     - 15.9, 19.2
+     - 91.9, 20.0
      - not word 0
-   * - ``spare_c00_NOR2_3``
-     - NOR2x1
-     - 15.6, 19.7
-     - local access that is a read
-   * - ``spare_c00_NAND2_3``
+   * - ``spare_c02_NAND2_1``
      - NAND2x1
-     - 15.4, 19.2
-     - not (local read out of reset)
-   * - ``spare_c00_NOR2_1``
+     - 92.6, 19.7
+     - a write or the APB reset
+   * - ``spare_c02_NOR2_1``
      - NOR2x1
-     - 15.7, 19.4
-     - local read of ``ID``
-   * - ``spare_c00_INV_2``
+     - 92.3, 19.7
+     - a read of word 0 out of reset
+   * - ``spare_c02_INV_0``
      - INVx2
-     - 15.2, 20.8
-     - its complement
-   * - ``spare_c00_XNOR2_0``, ``spare_c00_XNOR2_1``
+     - 92.1, 19.7
+     - ``serve_local``
+   * - ``spare_c02_NAND2_2``
+     - NAND2x1
+     - 92.2, 20.0
+     - not a local read of ``ID``
+   * - ``spare_c02_XNOR2_2``, ``spare_c02_XNOR2_3``
      - XNOR2x1
-     - 18.2, 19.7 and 18.6, 19.4
+     - 91.4, 19.7 and 91.3, 20.3
      - the new D of ``prdata[0]`` and ``prdata[1]``
 
-The patch, with each spare's pins and the three moved loads, is ``eco/a1/patch.json``. Its connections change 22 nets: the nine new spare outputs, the nine nets that the spares' inputs join (``u_engine/u_lookup/_1168_`` and ``_1002_``, ``u_apb/_1697_``, ``_1794_``, ``_0736_``, ``_0717_`` and ``_0718_``, ``net728`` and ``u_apb_reset/_2_``), and the four tie nets of clusters c00 and c02 that they leave. The used spares and the new nets are dont_touch. Clusters c00 and c02 keep 21 and 26 of their 28 spares. The other 23 stay complete.
+The patch, with each spare's pins and the three moved loads, is ``eco/a1/patch.json``. Its connections change 20 nets: the nine new spare outputs, the nine nets that the spares' inputs join (``u_engine/u_lookup/_1168_`` and ``_1002_``, ``u_apb/_1697_``, ``_1794_``, ``_1915_``, ``_2020_``, ``_0717_`` and ``_0718_``, and ``u_apb_reset/_2_``), and the two tie nets of cluster c02. The used spares and the new nets are dont_touch. Cluster c02 keeps 19 of its 28 spares, and the other 24 clusters stay complete.
 
 Masks and route
 ~~~~~~~~~~~~~~~
 
-No cell is added, removed, moved or resized, fill included. The patch routes on M2 and M3 only, and reaches the cell pins through V1, so the masks of M1, V1, M2, V2 and M3 change and all others, V0 and V3 upwards, are reused. The route stage makes every net outside the 22 special for its duration, with its wire copied into special wires, nets without a wire too, fences the clock nets under the tree's rule as the I/O ECO does, and routes the 22 nets alone. Afterwards each held net gets its wire back and must come out unchanged. A pin without access (DRT-1231) stops the stage, since no held net may give up its wire, and nets cut inside their own pins are not unrouted here. A fence strip on M2 or M3 is left out only over the cells on the 22 nets.
+No cell is added, removed, moved or resized, fill included. The patch routes on M2 and M3 only, and reaches the cell pins through V1, so the masks of M1, V1, M2, V2 and M3 change and all others, V0 and V3 upwards, are reused. The route stage makes every net outside the 20 special for its duration, with its wire copied into special wires, nets without a wire too, fences the clock nets under the tree's rule as the I/O ECO does, and routes the 20 nets alone. Afterwards each held net gets its wire back and must come out unchanged. A pin without access (DRT-1231) stops the stage, since no held net may give up its wire, and nets cut inside their own pins are not unrouted here. A fence strip on M2 or M3 is left out only over the cells on the 20 nets.
 
 The late I/O change
 -------------------
