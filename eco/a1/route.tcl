@@ -169,4 +169,6 @@ puts $file [lsort [dict keys $layers]]
 close $file
 utl::info FLW 917 "The patch's wires lie on [lsort [dict keys $layers]]."
 
+# The routing layers are kept in the database, so the flow's are put back for the stages that start from A1.
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 write_db $::env(RESULTS_DIR)/$::env(A1_OUTPUT)
