@@ -161,7 +161,7 @@ The plan was reviewed before design work by readers with no part in it, who work
      - The ECO route's unrouting of nets cut on their pins, and its full reroute after DRT-1231, would reroute kept nets and rewrite every routing mask.
      - High
      - A1's route holds every net outside the patch as special wires and stops on DRT-1231. Neither the retry nor the unrouting runs there.
-     - ``[[goal]]`` on ``nets_rerouted`` (at most the patch's 20 nets) and ``[frozen] layers`` of ``wimble_ahc_a1``. The route stage also fails if a held net comes back with another wire.
+     - ``[[goal]]`` on ``nets_rerouted`` (at most the patch's 25 nets) and ``[frozen] layers`` of ``wimble_ahc_a1``. The route stage also fails if a held net comes back with another wire.
    * - R19
      - The bench is at its limit of twelve runs, and an A1 bench that learned its revision from ``ID`` would pass an unpatched netlist.
      - Medium

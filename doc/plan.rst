@@ -929,7 +929,7 @@ The read of ``ID`` is decoded from existing nets: ``serve_local`` is the inverte
 Spares used
 ~~~~~~~~~~~
 
-All nine spares come from cluster c02, at 91 to 95 um east and 20 um north. Cluster c00 lies nearer the APB logic, but one of its tie nets, which every used two-input spare leaves, runs on M4 in A0, and its new route would change the V3 and M4 masks. Both of c02's tie nets, and every net that the spares' inputs join, lie on M1 to M3 in A0. The APB paths then run about 70 um to the cluster and back, which the 10 ns ``apb_pclk`` period absorbs many times over.
+The logic of both fixes sits in cluster c02, at 91 to 95 um east and 20 um north. Cluster c00 lies nearer the APB logic, but one of its two tie nets, which every used two-input spare leaves, runs on M4 in A0, and its new route would change the V3 and M4 masks. Both of c02's tie nets, and every net that the spares' inputs join, lie on M1 to M3 in A0. The APB paths then run about 70 um to the cluster and back, which the 10 ns ``apb_pclk`` period absorbs many times over. In trial R18b three of the APB drivers, an INVx1, a NAND2x1 and an AOI221x1, gave up to 0.370 ns of slew over that distance at SS, against a limit of 0.32 ns. So c00's buffer and two of its inverters, whose inputs all sit on c00's other tie net, drive those wires from beside the APB logic.
 
 .. list-table::
    :header-rows: 1
@@ -946,10 +946,18 @@ All nine spares come from cluster c02, at 91 to 95 um east and 20 um north. Clus
      - INVx2
      - 94.3, 20.0
      - the new D of ``count_exceed``
-   * - ``spare_c02_NAND2_0``
-     - NAND2x1
-     - 91.9, 20.0
-     - not word 0
+   * - ``spare_c00_BUF_0``
+     - BUFx2
+     - 15.3, 19.7
+     - ``pwrite`` inverted, repowered
+   * - ``spare_c00_INV_0``
+     - INVx2
+     - 14.7, 20.0
+     - an access to ``CTRL``, from the net for a word other than 1
+   * - ``spare_c00_INV_2``
+     - INVx2
+     - 15.2, 20.8
+     - ``prdata[0]``'s old D function, inverted
    * - ``spare_c02_NAND2_1``
      - NAND2x1
      - 92.6, 19.7
@@ -957,6 +965,14 @@ All nine spares come from cluster c02, at 91 to 95 um east and 20 um north. Clus
    * - ``spare_c02_NOR2_1``
      - NOR2x1
      - 92.3, 19.7
+     - a read of a word other than 1, out of reset
+   * - ``spare_c02_NAND2_0``
+     - NAND2x1
+     - 91.9, 20.0
+     - not a read of word 0 out of reset
+   * - ``spare_c02_INV_1``
+     - INVx2
+     - 92.7, 19.4
      - a read of word 0 out of reset
    * - ``spare_c02_INV_0``
      - INVx2
@@ -966,17 +982,21 @@ All nine spares come from cluster c02, at 91 to 95 um east and 20 um north. Clus
      - NAND2x1
      - 92.2, 20.0
      - not a local read of ``ID``
-   * - ``spare_c02_XNOR2_2``, ``spare_c02_XNOR2_3``
+   * - ``spare_c02_XOR2_0``
+     - XOR2x1
+     - 91.9, 20.3
+     - the new D of ``prdata[0]``
+   * - ``spare_c02_XNOR2_3``
      - XNOR2x1
-     - 91.4, 19.7 and 91.3, 20.3
-     - the new D of ``prdata[0]`` and ``prdata[1]``
+     - 91.3, 20.3
+     - the new D of ``prdata[1]``
 
-The patch, with each spare's pins and the three moved loads, is ``eco/a1/patch.json``. Its connections change 20 nets: the nine new spare outputs, the nine nets that the spares' inputs join (``u_engine/u_lookup/_1168_`` and ``_1002_``, ``u_apb/_1697_``, ``_1794_``, ``_1915_``, ``_2020_``, ``_0717_`` and ``_0718_``, and ``u_apb_reset/_2_``), and the two tie nets of cluster c02. The used spares and the new nets are dont_touch. Cluster c02 keeps 19 of its 28 spares, and the other 24 clusters stay complete.
+The patch, with each spare's pins and the three moved loads, is ``eco/a1/patch.json``. Its connections change 25 nets: the 13 new spare outputs, the nine nets that the spares' inputs join (``u_engine/u_lookup/_1168_`` and ``_1002_``, ``u_apb/_1697_``, ``_1794_``, ``_1915_``, ``_2020_``, ``_0717_`` and ``_0718_``, and ``u_apb_reset/_2_``), and the tie nets ``spare_c02_low_0``, ``spare_c02_low_1`` and ``spare_c00_low_0``. The used spares and the new nets are dont_touch. Cluster c02 keeps 18 of its 28 spares and c00 25, and the other 23 clusters stay complete.
 
 Masks and route
 ~~~~~~~~~~~~~~~
 
-No cell is added, removed, moved or resized, fill included. The patch routes on M2 and M3 only, and reaches the cell pins through V1, so the masks of M1, V1, M2, V2 and M3 change and all others, V0 and V3 upwards, are reused. The route stage makes every net outside the 20 special for its duration, with its wire copied into special wires, nets without a wire too, fences the clock nets under the tree's rule as the I/O ECO does, and routes the 20 nets alone. Afterwards each held net gets its wire back and must come out unchanged. A pin without access (DRT-1231) stops the stage, since no held net may give up its wire, and nets cut inside their own pins are not unrouted here. A fence strip on M2 or M3 is left out only over the cells on the 20 nets.
+No cell is added, removed, moved or resized, fill included. The patch routes on M2 and M3 only, and reaches the cell pins through V1, so the masks of M1, V1, M2, V2 and M3 change and all others, V0 and V3 upwards, are reused. The route stage makes every net outside the 25 special for its duration, with its wire copied into special wires, nets without a wire too, fences the clock nets under the tree's rule as the I/O ECO does, and routes the 25 nets alone. Afterwards each held net gets its wire back and must come out unchanged. A pin without access (DRT-1231) stops the stage, since no held net may give up its wire, and nets cut inside their own pins are not unrouted here. A fence strip on M2 or M3 is left out only over the cells on the 25 nets.
 
 The late I/O change
 -------------------

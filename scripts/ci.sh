@@ -39,6 +39,12 @@ function_status=$?
 cat build/ci/function.log
 count function $function_status
 
+# REVISION A1
+# The bench with A1's define on the patched copy, and against A0's RTL, where it must fail
+step a1-source make a1-source
+step a1-bench signoff run signoff/wimble_ahc_a1.toml --only lock,design,bench -j 6 --out build/signoff_ci_a1_bench
+step a1-bench-negative make a1-bench-negative
+
 # PLACED DATABASE
 if [ -f $results/3_place.odb ]; then
   step floorplan python3 scripts/check_floorplan.py --odb $results/3_place.odb --synth-netlist $results/1_2_yosys.v --config flow/config.mk
