@@ -81,11 +81,11 @@ check-spares: final
 	python3 scripts/check_spares.py --odb $(FLOW_RESULTS)/6_final.odb --clusters $(FLOW_RESULTS)/spare_clusters.json --plan flow/spares.json
 
 # The whole sign-off of the three revisions. The base's signoff runs beside its own checks and their failing cases,
-# and beside the revisions made from its final database: A1, the metal fix, and then the next floorplan's ECO, which
-# starts from A1. The own checks' output goes to build/checks/own.log and the revisions' to build/checks/a1.log and
-# build/checks/eco.log, shown when all have ended. Each part runs whatever the others' verdicts, and the target fails
-# if any fails.
-# A1's route, A1's signoff and the ECO's routing stages take turns with the base's signoff on a router lock: the
+# and beside the revisions made from its final database: A1, the metal fix, then the next floorplan's ECO, which
+# starts from A1, and then the signoffs of both, side by side. The own checks' output goes to build/checks/own.log and
+# the revisions' to build/checks/a1.log and build/checks/eco.log, shown when all have ended. Each part runs whatever
+# the others' verdicts, and the target fails if any fails.
+# A1's route, the ECO's routing stages and A1's signoff take turns with the base's signoff on a router lock: the
 # detailed router takes up to 30 GB and a signoff's parallel checks several more, which together do not fit in the
 # machine's memory. Once the lock is free, the routers have the cores to themselves and take the flow's thread count.
 # The patched A1 source is made first, since both the own checks and the revisions read it.

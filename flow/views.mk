@@ -1,6 +1,6 @@
 # HAND-OFF VIEWS
-# One set for each revision, from its final database: build/views/base and build/views/eco.
-.PHONY: views views-base views-eco views-negative
+# One set for each revision, from its final database: build/views/base, build/views/a1 and build/views/eco.
+.PHONY: views views-base views-a1 views-eco views-negative
 
 VIEWS_DIR      = $(PROJECT_DIR)/build/views
 VIEWS_OPENROAD = openroad -exit -no_init -no_splash -threads 4
@@ -14,14 +14,14 @@ VIEWS_CORNERS  = slow typ fast
 # clock latency, which a model has folded into its arcs.
 VIEWS_CHECK = python3 $(PROJECT_DIR)/scripts/check_views.py --setup-margin 40 --hold-margin 25 --exempt rst_n apb_presetn
 
-views: views-base views-eco views-negative
+views: views-base views-a1 views-eco views-negative
 
 # The timing models are written from the final SDC without its set_driving_cell lines. write_timing_model adds the
 # delay of the clock port's driving cell to every arc, and the top drives the block with its own cells. The flow's
 # extra hold uncertainty at the SRAM clock pins is a repair margin, not a constraint, so it is dropped too.
 # Each corner's model is written in a session of its own, with only that corner's libraries loaded.
 # $(1) revision, $(2) folder of its final database, $(3) its functional mode's SDC. The SDC by mode are the sign-off
-# constraints (shift is the same for both revisions); the flow's own SDC is copied as wimble_ahc_flow.sdc.
+# constraints (shift is the same for all revisions); the flow's own SDC is copied as wimble_ahc_flow.sdc.
 define views_recipe
 	rm -rf $(VIEWS_DIR)/$(1)
 	mkdir -p $(VIEWS_DIR)/$(1)/work
@@ -46,6 +46,9 @@ endef
 
 views-base: final flow_vars
 	$(call views_recipe,base,$(FLOW_RESULTS),$(PROJECT_DIR)/constraints/wimble_ahc_func.sdc)
+
+views-a1: a1 flow_vars
+	$(call views_recipe,a1,$(A1_RESULTS),$(PROJECT_DIR)/constraints/wimble_ahc_func.sdc)
 
 views-eco: eco flow_vars
 	$(call views_recipe,eco,$(ECO_RESULTS),$(PROJECT_DIR)/constraints/wimble_ahc_eco_func.sdc)

@@ -55,10 +55,12 @@ a1-signoff: a1 a1-synth a1-source
 	$(A1_SIGNOFF_PREFIX) signoff run $(A1_CONFIG) --record -j 6; status=$$?; \
 	  $(MAKE) --no-print-directory -k a1-checks a1-negative || status=1; exit $$status
 
-# Both revisions made from the base: A1 first, then its sign-off beside the next floorplan's ECO, which starts from
-# A1's database. Their output goes to build/checks/a1.log and build/checks/eco.log.
+# Both revisions made from the base. A1 is built first and the next floorplan's ECO from it, so that the ECO's
+# routing has the router lock before A1's signoff takes it. The two signoffs then run side by side. Their output goes
+# to build/checks/a1.log and build/checks/eco.log.
 revisions: a1 a1-synth a1-source
 	@mkdir -p build/checks
-	$(MAKE) --no-print-directory a1-signoff > build/checks/a1.log 2>&1 & a1=$$!; \
-	  $(MAKE) --no-print-directory eco-signoff > build/checks/eco.log 2>&1; status=$$?; \
+	$(MAKE) --no-print-directory eco > build/checks/eco.log 2>&1; status=$$?; \
+	  $(MAKE) --no-print-directory a1-signoff > build/checks/a1.log 2>&1 & a1=$$!; \
+	  if [ $$status -eq 0 ]; then $(MAKE) --no-print-directory eco-signoff >> build/checks/eco.log 2>&1 || status=1; fi; \
 	  wait $$a1 || status=1; cat build/checks/a1.log build/checks/eco.log; exit $$status
