@@ -3,10 +3,37 @@ Wimble-AHC integration
 
 Wimble-AHC is the address-handle cache of one datagram send slice, and the NIC carries four of them. It takes work requests from the send-queue scheduler on its west edge, sends 768-bit RoCEv2 header descriptors to the packet builder on its east edge, and exchanges fetch requests and fills with the DMA engine on its north edge. APB, scan, the clock and the resets enter on the south edge. The block is one flat level, ``wimble_ahc``, in ASAP7 at 800 MHz, with about 48,000 cells and ten SRAMs. The ports, registers and reset behaviour are specified in the *Wimble-AHC interface*, and the floorplan and clocking in the *Wimble-AHC plan*.
 
+Revisions
+---------
+
+Three revisions of the layout exist, and the top picks the one that matches its floorplan and function:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Function
+     - Floorplan
+     - Made from
+   * - ``wimble_ahc``
+     - A0, ``ID`` reads ``0x4148_4301``
+     - the current top floorplan
+     - the RTL, all layers
+   * - ``wimble_ahc_a1``
+     - A1, ``ID`` reads ``0x4148_4302``, ``CNT_EXCEED`` leaves out path errors
+     - the current top floorplan, the same cells, pins and masks as A0 but M1 to M3 and V1 and V2
+     - A0's routed database, by rewiring spare cells in metal
+   * - ``wimble_ahc_eco``
+     - A1, ``ID`` reads ``0x4148_4302``
+     - the next floorplan (fill bus on the west edge, 625 and 680 ps budgets)
+     - A1's routed database, by the I/O ECO
+
+Both A1 layouts read the same ``ID``, because ``ID`` names the function. The top tells them apart by its own floorplan (*Wimble-AHC interface*, Function revisions).
+
 Hand-off views
 --------------
 
-``make`` runs the flow through ``make final``, which leaves the base revision's views in ``build/flow/results/asap7/wimble_ahc/base``. ``make eco`` makes the second revision from the base's final database and leaves its views in ``build/flow/results/asap7/wimble_ahc/eco``. ``make views`` collects both, with the timing models and the abstract, in ``build/views/base`` and ``build/views/eco``.
+``make`` runs the flow through ``make final``, which leaves the base revision's views in ``build/flow/results/asap7/wimble_ahc/base``. ``make a1`` makes revision A1 from the base's final database, in ``build/flow/results/asap7/wimble_ahc/a1``, and ``make eco`` the next floorplan's revision from A1's, in ``build/flow/results/asap7/wimble_ahc/eco``. ``make views`` collects all three, with the timing models and the abstract, in ``build/views/base``, ``build/views/a1`` and ``build/views/eco``.
 
 .. list-table::
    :header-rows: 1
@@ -208,13 +235,13 @@ The west edge's north half holds no pin in the base, because the second revision
 Second revision
 ~~~~~~~~~~~~~~~
 
-The next top-level floorplan moves the fill bus to the north half of the west edge, tightens the header output to 625 ps and the fetch request to 680 ps. Both revisions ship. The second is made as an ECO on the routed base database, within these limits:
+The next top-level floorplan moves the fill bus to the north half of the west edge, tightens the header output to 625 ps and the fetch request to 680 ps. It is made as an ECO on A1's routed database, so that it carries A1's function, within these limits:
 
 - The clock tree is frozen, so no clock buffer is added, moved or resized, and insertion delay and skew keep to the limits below.
 - The SRAMs and the pins on the other edges stay where they are.
 - At most 3% of the standard-cell instances are added or moved.
 
-The ``fill_`` pins keep their order, so the pin nearest the north-west corner stays nearest it. The ECO changes no logic, and its netlist must be proved equivalent to the frozen RTL. Its pin order is the generated file ``flow/pins_eco.tcl``, written by ``flow/pins.py`` beside the base revision's.
+The ``fill_`` pins keep their order, so the pin nearest the north-west corner stays nearest it. The ECO changes no logic, and its netlist must be proved equivalent to the A1 RTL. Its pin order is the generated file ``flow/pins_eco.tcl``, written by ``flow/pins.py`` beside the base revision's.
 
 Clock tree
 ----------

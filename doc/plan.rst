@@ -922,7 +922,7 @@ We read A0's routed timing around both changes, with sign-off's extracted parasi
      - The D inputs of ``prdata[0]`` and ``prdata[1]``, in the APB read cycle. Both bits flip when a local read of word 0 loads the register, which turns the old 01 into 10.
      - +5,166.6 ps and +5,172.4 ps (``apb_pclk``, 10 ns), +78.5 ps and +83.3 ps
 
-The counter's increment a cycle later, gated with ``desc_path_error``, has 603.7 ps of setup slack, but that register sits 137 um from the counter and its output inverter 190 um. The early point needs no wire longer than 10 um, so we took it and wrote the A1 RTL at the same point and cycle. ``equiv`` and ``rtl`` prove each register's next state against it.
+The counter's increment a cycle later, gated with ``desc_path_error``, has 603.7 ps of setup slack, but that register sits 137 um from the counter and its output inverter 188 um. The early point needs no wire longer than 10 um, so we took it and wrote the A1 RTL at the same point and cycle. ``equiv`` and ``rtl`` prove each register's next state against it.
 
 The read of ``ID`` is decoded from existing nets: ``serve_local`` is the inverted output of the OAI21 that feeds the hold term of ``prdata``, word 0 is the AND of the nets for words 0 and 1 and for a word other than 1, ``pwrite`` comes inverted from behind its input buffer, and the APB reset from the inverted output of its synchronizer's last flop.
 
@@ -997,6 +997,11 @@ Masks and route
 ~~~~~~~~~~~~~~~
 
 No cell is added, removed, moved or resized, fill included. The patch routes on M2 and M3 only, and reaches the cell pins through V1, so the masks of M1, V1, M2, V2 and M3 change and all others, V0 and V3 upwards, are reused. The route stage makes every net outside the 25 special for its duration, with its wire copied into special wires, nets without a wire too, fences the clock nets under the tree's rule as the I/O ECO does, and routes the 25 nets alone. Afterwards each held net gets its wire back and must come out unchanged. A pin without access (DRT-1231) stops the stage, since no held net may give up its wire, and nets cut inside their own pins are not unrouted here. A fence strip on M2 or M3 is left out only over the cells on the 25 nets.
+
+Run time and memory
+~~~~~~~~~~~~~~~~~~~
+
+``make signoff`` builds A1 once the base is final, then the next floorplan's ECO from A1, then signs off A1 and the ECO side by side. A1's route, the ECO's routing stages and A1's sign-off take the router lock in turn with the base's sign-off, because the router takes up to 30 GB and a sign-off's parallel checks several more. We expect about 1 h 25 min for the base flow, 20 min for the base's sign-off, 10 min for A1's stages, 35 min for the ECO's and about 50 min for the two last sign-offs, whose ``equiv`` of A1's patched netlist against its own synthesis took 43 min in trial R18b. That is about 3.5 hours on 14 threads.
 
 The late I/O change
 -------------------

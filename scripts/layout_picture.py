@@ -13,10 +13,11 @@ STYLES = {
     "macros": (0x555555, 0xD9D9D9),
     "blockages": (0xC03030, 0xF0B0B0),
     "pins": (0xE08000, 0xE08000),
+    "nets": (0xE000C0, 0xE000C0),
 }
 
 
-def dump(odb_path, json_path):
+def dump(odb_path, json_path, nets_path=None):
     import odb
 
     database = odb.dbDatabase.create()
@@ -41,6 +42,24 @@ def dump(odb_path, json_path):
     for terminal in block.getBTerms():
         if terminal.getSigType() not in ("POWER", "GROUND"):
             shapes["pins"].append(box(terminal.getBBox()))
+    # Nets named in a file, such as a metal fix's rewired nets, are drawn wire by wire over the rest.
+    if nets_path:
+        with open(nets_path) as handle:
+            names = handle.read().split()
+        for name in names:
+            net = block.findNet(name)
+            if net is None:
+                sys.exit(f"layout picture: no net {name}")
+            if net.getWire() is None:
+                continue
+            paths = odb.dbWirePathItr()
+            paths.begin(net.getWire())
+            path = odb.dbWirePath()
+            path_shape = odb.dbWirePathShape()
+            while paths.getNextPath(path):
+                while paths.getNextShape(path_shape):
+                    shape = path_shape.shape
+                    shapes["nets"].append([shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax()])
     with open(json_path, "w") as handle:
         json.dump(shapes, handle)
 
@@ -64,9 +83,13 @@ def draw(json_path, png_path, width, height, gds_path=None):
     for number, name in enumerate(STYLES, start=1):
         indices[name] = layout.layer(number, 0, name)
 
-    # Pins are drawn as fixed squares, since a real pin is too thin to see at this scale.
+    # Pins are drawn as fixed squares, since a real pin is too thin to see at this scale, and the named nets' wires
+    # at least 0.6 um wide.
     for name, boxes in shapes.items():
         for x0, y0, x1, y1 in boxes:
+            if name == "nets":
+                x0, x1 = (x0, x1) if x1 - x0 >= 600 else ((x0 + x1) // 2 - 300, (x0 + x1) // 2 + 300)
+                y0, y1 = (y0, y1) if y1 - y0 >= 600 else ((y0 + y1) // 2 - 300, (y0 + y1) // 2 + 300)
             if name == "pins":
                 x, y = (x0 + x1) // 2, (y0 + y1) // 2
                 x0, y0, x1, y1 = x - 600, y - 600, x + 600, y + 600
@@ -110,12 +133,13 @@ def main():
     parser.add_argument("--width", type=int, default=800)
     parser.add_argument("--height", type=int, default=512)
     parser.add_argument("--gds", help="GDS of a routed design, whose wires are drawn")
+    parser.add_argument("--nets", help="file of net names whose wires are drawn over the layout")
     parser.add_argument("--json", help="internal: the shape dump")
     parser.add_argument("--step", choices=["dump", "draw"], help="internal")
     args = parser.parse_args()
 
     if args.step == "dump":
-        dump(args.odb, args.json)
+        dump(args.odb, args.json, args.nets)
         return
     if args.step == "draw":
         draw(args.json, args.png, args.width, args.height, args.gds)
@@ -126,6 +150,8 @@ def main():
     with tempfile.TemporaryDirectory() as folder:
         shapes = os.path.join(folder, "shapes.json")
         dump_step = ["openroad", "-python", "-exit", "-no_splash", script, args.odb, args.png, "--json", shapes, "--step", "dump"]
+        if args.nets:
+            dump_step += ["--nets", os.path.abspath(args.nets)]
         subprocess.run(dump_step, check=True, stdout=subprocess.DEVNULL)
         python = os.environ.get("PYTHON_EXE", "python3")
         draw_step = [python, script, args.odb, args.png, "--json", shapes, "--step", "draw",
