@@ -916,13 +916,13 @@ We read A0's routed timing around both changes, with sign-off's extracted parasi
      - Point and cycle
      - A0's slack there (setup, hold)
    * - ``CNT_EXCEED``
-     - The D input of ``count_exceed`` in the lookup's descriptor stage, gated with ``s2_send_error``. That register holds the slot's path error in the same cycle, and ``desc_path_error`` is loaded from the same value. The netlist ANDs the register's old D function with that flop's inverted output, in cluster c02 about 6 um away.
+     - The D input of ``count_exceed`` in the lookup's descriptor stage, gated with ``s2_send_error``. That register holds the slot's path error in the same cycle, and ``desc_path_error`` is loaded from the same value. The netlist ANDs the register's old D function with that flop's inverted output, in cluster c02, 8 and 12 um from the two flops.
      - +305.5 ps, +91.0 ps
    * - ``ID``
      - The D inputs of ``prdata[0]`` and ``prdata[1]``, in the APB read cycle. Both bits flip when a local read of word 0 loads the register, which turns the old 01 into 10.
      - +5,166.6 ps and +5,172.4 ps (``apb_pclk``, 10 ns), +78.5 ps and +83.3 ps
 
-The counter's increment a cycle later, gated with ``desc_path_error``, has 603.7 ps of setup slack, but that register sits 137 um from the counter and its output inverter 188 um. The early point needs no wire longer than 10 um, so we took it and wrote the A1 RTL at the same point and cycle. ``equiv`` and ``rtl`` prove each register's next state against it.
+The counter's increment a cycle later, gated with ``desc_path_error``, has 603.7 ps of setup slack, but that register sits 137 um from the counter and its output inverter 188 um. In trial R18c the early point's nets are at most 14.5 um long, ``s2_send_error``'s aside at 28.9 um with its other loads, so we took it and wrote the A1 RTL at the same point and cycle. ``equiv`` and ``rtl`` prove each register's next state against it.
 
 The read of ``ID`` is decoded from existing nets: ``serve_local`` is the inverted output of the OAI21 that feeds the hold term of ``prdata``, word 0 is the AND of the nets for words 0 and 1 and for a word other than 1, ``pwrite`` comes inverted from behind its input buffer, and the APB reset from the inverted output of its synchronizer's last flop.
 

@@ -258,3 +258,30 @@ Each run that decided something has a record in this folder. Slacks are at the s
      - 
      - 
      - ungated median back to 266.6 ps, but skew 87.3 ps on the placement estimate (R16 71.2); not adopted
+   * - R18a
+     - A1 stages and sign-off's logic checks on R16's build, spares in c00 and c02
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - route clean, every held wire unchanged; ``frozen`` failed on V3 to M5 (port nets given access vias, rewired nets that had M4 and M5); the patch and the route changed
+   * - R18b
+     - A1 stages and sign-off on R16's build, 9 spares in c02
+     - +26.2
+     - 0
+     - +4.4
+     - 
+     - 0
+     - 8,812
+     - SIGNOFF FAIL on ``electrical`` (8 pins over the slew limit on the 70 um APB wires, worst 0.370 ns) and ``record``; ``frozen``, ``equiv`` and ``rtl`` passed; the ECO's pin stage stopped on the routing layers that A1's database kept
+   * - R18c
+     - A1 stages, sign-off and own checks, and the ECO from A1, on R16's build, 13 spares
+     - +26.2
+     - 0
+     - +4.4
+     - 
+     - 0
+     - 8,812
+     - SIGNOFF PASS for ``wimble_ahc_a1`` (25 nets rerouted, masks above M3 unchanged) and for ``wimble_ahc_eco`` made from it, every own check passing; a trial on R16's build, not the release run
