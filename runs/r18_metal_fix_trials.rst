@@ -150,6 +150,6 @@ Not done
 --------
 
 - The release run. Release 1.2 needs one uninterrupted ``make signoff`` from an empty build folder at its commit, with SIGNOFF PASS for all three levels, then ``make views`` for all three. It was not run here.
-- ``make views`` for A1 is written but was not run on R18c's build.
+- ``make views-a1`` ran on R18c's build at ``bc4b0c5`` and failed, a listed miss. It wrote the slow, typical and fast models, but the slow model's check found 10 misses, all on ``apb_paddr`` setup arcs: ``most optimistic port apb_paddr[11], model 5027.2 ps against flat 4980.6 ps (+46.6 ps)``, over the 40 ps margin that the integration notes ask of the top. A0's slow model reads +36.4 ps on the same port (R16v). The patch's 70 um APB wires to cluster c02 lie on those paths, which keep about 5 ns of setup slack, so the miss is in the model's accuracy, not in the block's timing. The typical and fast models were not checked, since the recipe stops at the first failing corner.
 - ``make signoff`` in its new order (A1, then the ECO, then both sign-offs side by side, with A1's route, the ECO's routing and A1's sign-off on the router lock) was not run as one command. Its parts ran by hand in that order, A1's sign-off at ``-j 4`` beside the ECO's stages and sign-off.
 

@@ -284,4 +284,4 @@ Each run that decided something has a record in this folder. Slacks are at the s
      - 
      - 0
      - 8,812
-     - SIGNOFF PASS for ``wimble_ahc_a1`` (25 nets rerouted, masks above M3 unchanged) and for ``wimble_ahc_eco`` made from it, every own check passing; a trial on R16's build, not the release run
+     - SIGNOFF PASS for ``wimble_ahc_a1`` (25 nets rerouted, masks above M3 unchanged) and for ``wimble_ahc_eco`` made from it, every own check passing; a trial on R16's build, not the release run; A1's slow model fails its check on ``apb_paddr`` (+46.6 ps, margin 40)

@@ -18,7 +18,7 @@ What stays an estimate or a weakness:
 - The rtl check is not a full proof. It proved 32,194 of 33,178 compare points and left 984 to 64 random runs of 20,000 cycles, which found no difference. Each of the 984 has a wide parity tree in its cone, either the 64-bit check of a tag word as it is read (which feeds the hit, the way choice and the allocation) or the parity written back with a tag word. They are 980 register next states (fetch-table entries, counts and pending flags, miss-buffer lists and heads, the lookup's decision registers and the bucket's first stage) and `wd_in[63]` of the four tag macros. Synthesis orders the inputs of these XOR trees differently from the RTL, and the prover stops at its conflict limit. Keeping the hierarchy and the register names, ABC's area script and a sign-off patience of 16 did not complete it.
 - DRC ran the kit's deck on 89 of the die's 442 windows of 10 um, a fifth drawn by the check, not on the whole die.
 - A1's `equiv` takes 43 to 47 minutes (trials R18b and R18c), against about 2 minutes for A0's. It passed in both.
-- A1's APB fix runs about 70 um from the APB logic to spare cluster c02 and back, on M2 and M3, because the nearer cluster c00 has a tie net on M4. The clusters left complete reach every register within 55.5 um, against the base's 30 um, since A1 uses two of the 25.
+- A1's APB fix runs about 70 um from the APB logic to spare cluster c02 and back, on M2 and M3, because the nearer cluster c00 has a tie net on M4. The clusters left complete reach every register within 55.5 um, against the base's 30 um, since A1 uses two of the 25. Those wires also make A1's slow timing model 46.6 ps optimistic on `apb_paddr` setup arcs (trial R18c), over the 40 ps margin that the integration notes ask of the top, so `make views-a1` fails its model check; the paths keep about 5 ns of slack.
 - The ECO's spacing check leaves out the tapered clock ends at the pins, which the router writes without the rule in the base as well. The same ECO route without the fences was not run, so the spacing that R14's wires kept is not known.
 
 ## Targets and results
