@@ -20,6 +20,7 @@ views: views-base views-a1 views-eco views-negative
 # delay of the clock port's driving cell to every arc, and the top drives the block with its own cells. The flow's
 # extra hold uncertainty at the SRAM clock pins is a repair margin, not a constraint, so it is dropped too.
 # Each corner's model is written in a session of its own, with only that corner's libraries loaded.
+# Every corner's model is checked, and the recipe fails after the last check if any of them failed.
 # $(1) revision, $(2) folder of its final database, $(3) its functional mode's SDC. The SDC by mode are the sign-off
 # constraints (shift is the same for all revisions); the flow's own SDC is copied as wimble_ahc_flow.sdc.
 define views_recipe
@@ -37,11 +38,12 @@ define views_recipe
 	cp $(2)/6_final.sdc $(VIEWS_DIR)/$(1)/wimble_ahc_flow.sdc
 	cp $(3) $(VIEWS_DIR)/$(1)/wimble_ahc_func.sdc
 	cp $(PROJECT_DIR)/constraints/wimble_ahc_shift.sdc $(VIEWS_DIR)/$(1)/wimble_ahc_shift.sdc
-	. $(FLOW_VARS) && export TYP_LIB_FILES="$$TC_NLDM_LIB_FILES $$ADDITIONAL_LIBS" && for corner in $(VIEWS_CORNERS); do \
+	. $(FLOW_VARS) && export TYP_LIB_FILES="$$TC_NLDM_LIB_FILES $$ADDITIONAL_LIBS" && status=0 && for corner in $(VIEWS_CORNERS); do \
 	  $(VIEWS_CHECK) --corner $$corner --liberty $(VIEWS_DIR)/$(1)/wimble_ahc_$$corner.lib --odb $(2)/6_final.odb \
 	    --netlist $(2)/6_final.v --spef $(2)/6_final.spef --sdc $(VIEWS_DIR)/$(1)/work/model.sdc \
 	    --work $(VIEWS_DIR)/$(1)/work/check_$$corner | tee $(VIEWS_DIR)/$(1)/check_$$corner.log; \
-	  test $${PIPESTATUS[0]} -eq 0 || exit 1; done
+	  test $${PIPESTATUS[0]} -eq 0 || { echo "views-$(1): the $$corner model fails its check"; status=1; }; done; \
+	  exit $$status
 endef
 
 views-base: final flow_vars
