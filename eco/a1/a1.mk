@@ -49,7 +49,7 @@ clean_a1:
 A1_CONFIG = $(PROJECT_DIR)/signoff/wimble_ahc_a1.toml
 A1_SIGNOFF_PREFIX ?=
 
-.PHONY: a1-signoff revisions
+.PHONY: a1-signoff revisions a1-patch-paths
 
 a1-signoff: a1 a1-synth a1-source
 	$(A1_SIGNOFF_PREFIX) signoff run $(A1_CONFIG) --record -j 6; status=$$?; \
@@ -64,3 +64,17 @@ revisions: a1 a1-synth a1-source
 	  $(MAKE) --no-print-directory a1-signoff > build/checks/a1.log 2>&1 & a1=$$!; \
 	  if [ $$status -eq 0 ]; then $(MAKE) --no-print-directory eco-signoff >> build/checks/eco.log 2>&1 || status=1; fi; \
 	  wait $$a1 || status=1; cat build/checks/a1.log build/checks/eco.log; exit $$status
+
+# REPORT
+# The worst setup and hold path through each net that the patch rewires, at SS, TT and FF, timed with sign-off's
+# parasitics and libraries of A1 (build/signoff/wimble_ahc_a1, written by a1-signoff). A report for the run record.
+A1_SIGNOFF_DIR = $(PROJECT_DIR)/build/signoff/wimble_ahc_a1
+
+a1-patch-paths:
+	mkdir -p $(PROJECT_DIR)/build/a1
+	for corner in SS TT FF; do \
+	  A1_ODB=$(A1_RESULTS)/6_final.odb A1_SIGNOFF=$(A1_SIGNOFF_DIR) CORNER=$$corner A1_NETS=$(A1_RESULTS)/a1_rewired_nets.txt \
+	    FUNC_SDC=$(PROJECT_DIR)/constraints/wimble_ahc_func.sdc openroad -exit -no_init -no_splash -threads 1 \
+	    -log $(PROJECT_DIR)/build/a1/patch_paths_$$corner.log $(A1_DIR)/patch_paths.tcl || exit 1; \
+	  grep -v '^\[' $(PROJECT_DIR)/build/a1/patch_paths_$$corner.log > $(PROJECT_DIR)/build/a1/patch_paths_$$corner.txt; \
+	  echo "== $$corner"; cat $(PROJECT_DIR)/build/a1/patch_paths_$$corner.txt; done
