@@ -1,6 +1,9 @@
 include = ["signoff/wimble_ahc_eco.limits.toml", "signoff/wimble_ahc.limits.toml"]
 design = "eco/a1/design.json"
-patience = 4
+# equiv compares a netlist patched from A0's with the A1 RTL's own synthesis, so its prover has no shared gate names
+# to start from. In run R19, beside the other revision's sign-off, A1's proof ran into the time-out at patience 4
+# (1,462 registers undecided after 2,957 s) and the next floorplan's passed in 3,002 s, so both get twice the time.
+patience = 8
 
 [files]
 synth = "build/flow/results/asap7/wimble_ahc/a1/1_2_yosys.v"
