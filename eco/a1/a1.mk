@@ -75,6 +75,6 @@ a1-patch-paths:
 	for corner in SS TT FF; do \
 	  A1_ODB=$(A1_RESULTS)/6_final.odb A1_SIGNOFF=$(A1_SIGNOFF_DIR) CORNER=$$corner A1_NETS=$(A1_RESULTS)/a1_rewired_nets.txt \
 	    FUNC_SDC=$(PROJECT_DIR)/constraints/wimble_ahc_func.sdc openroad -exit -no_init -no_splash -threads 1 \
-	    -log $(PROJECT_DIR)/build/a1/patch_paths_$$corner.log $(A1_DIR)/patch_paths.tcl || exit 1; \
+	    -log $(PROJECT_DIR)/build/a1/patch_paths_$$corner.log $(A1_DIR)/patch_paths.tcl > /dev/null || exit 1; \
 	  grep -v '^\[' $(PROJECT_DIR)/build/a1/patch_paths_$$corner.log > $(PROJECT_DIR)/build/a1/patch_paths_$$corner.txt; \
 	  echo "== $$corner"; cat $(PROJECT_DIR)/build/a1/patch_paths_$$corner.txt; done
