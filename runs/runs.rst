@@ -285,3 +285,30 @@ Each run that decided something has a record in this folder. Slacks are at the s
      - 0
      - 8,812
      - SIGNOFF PASS for ``wimble_ahc_a1`` (25 nets rerouted, masks above M3 unchanged) and for ``wimble_ahc_eco`` made from it, every own check passing; a trial on R16's build, not the release run; A1's slow model fails its check on ``apb_paddr`` (+46.6 ps, margin 40)
+   * - R19
+     - ``make signoff`` at ``ee25e14``, all three levels
+     - +26.2
+     - 0
+     - +4.4
+     - 0
+     - 0
+     - 8,812
+     - SIGNOFF PASS for ``wimble_ahc`` and ``wimble_ahc_eco``; SIGNOFF FAIL for ``wimble_ahc_a1`` on ``equiv`` (time-out, 1,462 registers undecided, under load beside the other sign-off); every own check passing; figures equal R16's and R18c's; not the release; 3 h 13 min
+   * - R19b
+     - A1's sign-off at ``patience`` 8 on R19's build
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - stopped unfinished by a restart of the machine; no verdict
+   * - R19v
+     - ``make -k views`` at ``5e9e279`` on R19's build
+     - +26.2
+     - 0
+     - +4.4
+     - 0
+     - 0
+     - 8,812
+     - the base's three models passed their checks with R16v's figures; A1's and the next floorplan's views stopped unfinished by a restart of the machine

@@ -6,7 +6,7 @@ Wimble-AHC is the address-handle cache of one datagram send slice of an 800G sca
 
 **Status: release 1.1, at commit `6d9e7fc`, run R16. Release 1.2, which adds revision A1, is in preparation and not yet released.** One uninterrupted `make signoff` from an empty build folder at that commit (run R16, 14 threads, 2 h 29 min) built the base with its spare cells, made the second revision from its routed database by the ECO in `eco/`, and ended in SIGNOFF PASS for `wimble_ahc` (28 checks) and `wimble_ahc_eco` (29 checks) in the modes `func` and `shift` at SS, TT and FF, with every own check passing on both revisions (scan shift, X after reset, clock report, SLVT share, floorplan, spares, and the ECO's touched-instance and clock spacing reports) and every negative case failing as intended. Its figures equal those of run R15, which ran the same flow at `b6e693a` but failed two own checks that did not yet know the spares. `make views` then wrote and checked the hand-off views of both revisions from R16's build; every model check passed at all 1,356 port bits, and its negative case failed as intended. A timing model of the typical corner was added after the release, so that each sign-off corner has one (commit `1ddf84e`). `make views` at that commit on R16's build (run R16v) wrote the slow, typical and fast models of both revisions, and all six passed the model check. `signoff/pending` is empty.
 
-Revision A1 is the specification's change to `CNT_EXCEED` and `ID` (*Wimble-AHC interface*, Function revisions), made on A0's routed database by rewiring 13 spare cells in metal only, as level `wimble_ahc_a1`, and carried into the next floorplan, whose ECO now starts from A1 (*Wimble-AHC plan*, Revision A1). `make a1` builds it in about 8 minutes on 14 threads, and `make signoff` now signs off all three levels. The A1 RTL, bench and model change is the patch `eco/a1/source.patch`, which make applies to a copy under `build/a1/source`, so `rtl/`, `tb/`, `design.json` and the base's flow are unchanged and rebuild A0 exactly. Trial R18c ran the A1 stages on R16's build and ended in SIGNOFF PASS for `wimble_ahc_a1`, with 25 nets rerouted, no cell changed and every mask above M3 unchanged, and then made the next floorplan from A1 and signed it off too (SIGNOFF PASS for `wimble_ahc_eco`), with every own check passing on both and every negative case failing as intended. The release run, one `make signoff` from an empty build folder (expected about 3.5 hours), has not been made, so release 1.2 is not yet signed off.
+Revision A1 is the specification's change to `CNT_EXCEED` and `ID` (*Wimble-AHC interface*, Function revisions), made on A0's routed database by rewiring 13 spare cells in metal only, as level `wimble_ahc_a1`, and carried into the next floorplan, whose ECO now starts from A1 (*Wimble-AHC plan*, Revision A1). `make a1` builds it in about 8 minutes on 14 threads, and `make signoff` now signs off all three levels. The A1 RTL, bench and model change is the patch `eco/a1/source.patch`, which make applies to a copy under `build/a1/source`, so `rtl/`, `tb/`, `design.json` and the base's flow are unchanged and rebuild A0 exactly. Trial R18c ran the A1 stages on R16's build and ended in SIGNOFF PASS for `wimble_ahc_a1`, with 25 nets rerouted, no cell changed and every mask above M3 unchanged, and then made the next floorplan from A1 and signed it off too (SIGNOFF PASS for `wimble_ahc_eco`), with every own check passing on both and every negative case failing as intended. The first attempt at its release run, R19 (one `make signoff` from an empty build folder at `ee25e14`, 3 h 13 min), signed off the base and the next floorplan with R16's and R18c's figures and every own check passing, but failed A1's `equiv` on sign-off's time-out: the proof that had passed in 40 minutes in R18c did not end in 42 minutes beside the other revision's sign-off. Both revisions' sign-offs now run at twice the time-out (`patience` 8). Release 1.2 is not yet signed off.
 
 Release 1.0, at commit `231fd53` (run R14), stays buildable from its commit. Release 1.1 adds 25 clusters of spare cells to the base for metal-only fixes, holds the ECO's new wires to the clock roots' non-default spacing, and removes the cause of the router's DRT-1231 stops.
 
@@ -70,7 +70,7 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs the reference model's tests, the testbench, its coverage and its mutants through `signoff`, A1's bench on the patched copy through `signoff` and its negative case against A0's RTL, the flow through placement, the floorplan check and `signoff run --early` on the placed database. From an empty checkout it took 28 minutes on a 15-core machine, with the bench and placement side by side, measured before coverage was added to it. `make model` runs the protocol models (outside CI). `make signoff` rebuilds the base revision to GDS, makes revision A1 from it by the metal fix in `eco/a1/`, makes the next floorplan's revision from A1 by the ECO in `eco/`, and runs the whole sign-off of all three with the project's own checks. A1's route, the ECO's routing stages and A1's `signoff` wait on a lock until the base's `signoff` has ended, since a router and sign-off's parallel checks do not fit in memory together. We expect the whole run to take about 3.5 hours on 14 threads; A1's `equiv` alone took 43 to 47 minutes in the trials. `make views` writes the hand-off views of the three revisions (GDS, LEF abstract, Liberty for the slow, typical and fast corners, netlist, SPEF and SDC) into `build/views/base`, `build/views/a1` and `build/views/eco`.
+It runs the reference model's tests, the testbench, its coverage and its mutants through `signoff`, A1's bench on the patched copy through `signoff` and its negative case against A0's RTL, the flow through placement, the floorplan check and `signoff run --early` on the placed database. From an empty checkout it took 28 minutes on a 15-core machine, with the bench and placement side by side, measured before coverage was added to it. `make model` runs the protocol models (outside CI). `make signoff` rebuilds the base revision to GDS, makes revision A1 from it by the metal fix in `eco/a1/`, makes the next floorplan's revision from A1 by the ECO in `eco/`, and runs the whole sign-off of all three with the project's own checks. A1's route, the ECO's routing stages and A1's `signoff` wait on a lock until the base's `signoff` has ended, since a router and sign-off's parallel checks do not fit in memory together. We expect the whole run to take about 3.5 hours on 14 threads, and up to about 4 hours when A1's `equiv` needs its whole time-out: run R19 took 3 h 13 min, and A1's `equiv` alone took 40 to 47 minutes in the trials and beside the other sign-off ran into its time-out at 42 minutes (*Wimble-AHC plan*, Run time and memory). `make views` stops at the first level whose model check fails; `make -k views` goes on to the next level. `make views` writes the hand-off views of the three revisions (GDS, LEF abstract, Liberty for the slow, typical and fast corners, netlist, SPEF and SDC) into `build/views/base`, `build/views/a1` and `build/views/eco`.
 
 The timing models leave out what one Liberty view cannot hold: each arc keeps one value, from the max analysis, so early delays and input hold checks are optimistic against the block's own min analysis, and the SRAM views under them are typical only. `make views` measures the optimism of every model against flat timing at every port bit (`scripts/check_views.py`). A top that times the block with the models adds 40 ps of setup and 25 ps of hold margin at the block's ports and times the two resets flat, or times the whole block flat from its netlist and SPEF; the figures are in the integration notes (*Wimble-AHC integration*, Timing models).
 
