@@ -54,13 +54,13 @@ Hand-off views
      - ``6_final.def``, ``6_final.odb``
      - ``make final``
    * - SDC
-     - ``constraints/wimble_ahc_func.sdc`` (base), ``constraints/wimble_ahc_eco_func.sdc`` (second revision) and ``constraints/wimble_ahc_shift.sdc`` (both), copied into ``build/views/base`` and ``build/views/eco``
+     - ``constraints/wimble_ahc_func.sdc`` (base and A1), ``constraints/wimble_ahc_eco_func.sdc`` (second revision) and ``constraints/wimble_ahc_shift.sdc`` (all three), copied into ``build/views/base``, ``build/views/a1`` and ``build/views/eco``
      - In the repository, ``make views``
    * - Liberty
-     - ``wimble_ahc_slow.lib``, ``wimble_ahc_typ.lib`` and ``wimble_ahc_fast.lib`` (SS, TT and FF) in ``build/views/base`` and ``build/views/eco``
+     - ``wimble_ahc_slow.lib``, ``wimble_ahc_typ.lib`` and ``wimble_ahc_fast.lib`` (SS, TT and FF) in ``build/views/base``, ``build/views/a1`` and ``build/views/eco``
      - ``make views``
    * - LEF
-     - ``wimble_ahc.lef`` in ``build/views/base`` and ``build/views/eco``
+     - ``wimble_ahc.lef`` in ``build/views/base``, ``build/views/a1`` and ``build/views/eco``
      - ``make views``
 
 ``make views`` writes, for each revision, a timing model for each sign-off corner, each in an OpenROAD session with only that corner's libraries loaded, and an abstract LEF, from the revision's final database and its SPEF, and copies its GDS, netlist and SPEF beside them, with the sign-off SDC of each mode (``wimble_ahc_func.sdc``, ``wimble_ahc_shift.sdc``) and the flow's own SDC (``wimble_ahc_flow.sdc``).
@@ -68,7 +68,7 @@ Hand-off views
 Timing models
 ~~~~~~~~~~~~~
 
-The models are written from the flow's SDC without its driving cell, since the top drives the ports with its own cells. They keep one value per arc, taken from the max analysis, and rest on the typical-only SRAM views. Against flat timing of the same corner, the models are therefore optimistic: the early clock-to-output delays and the input hold checks by the spread of the on-chip-variation derates over the path inside the block, and the input setup checks by the early derate of the tree. ``make views`` measures this for each model with ``scripts/check_views.py``: it reads the worst setup and hold slack of every port bit flat (final database, SPEF, the corner's cell libraries) and with the model in place of the block, under the same boundary constraints, and fails where the model, less the margins below, still gives more slack than flat timing. On the final databases of release 1.1 (run R16v, ``make views`` at ``1ddf84e`` on R16's build) the check read (the rest of the ports lie below these figures):
+The models are written from the flow's SDC without its driving cell, since the top drives the ports with its own cells. They keep one value per arc, taken from the max analysis, and rest on the typical-only SRAM views. They also leave out the block's on-chip-variation derates (5% early and late on cells and nets, 10% on the SRAMs), because ``write_timing_model`` sets the SDC's derates aside while it writes: in run R20 the base's slow model written from the SDC with its derates and the one written from the same SDC without them were the same file. At the top, the global derates then apply to the models' delay arcs as to any cell's, but not to their setup and hold checks. Against flat timing of the same corner, the models are therefore optimistic: the early clock-to-output delays and the input hold checks by the spread of the derates over the path inside the block, and the input setup checks by 5% of the data path and 5% of the tree inside the block. The longer a port's path inside the block, the larger its setup optimism. Read on R20's base with the derates taken out of both analyses, the slow model's worst setup optimism fell from 36.4 ps on ``apb_paddr[11]`` to 17.5 ps on ``fetch_data[10]``. ``make views`` measures this for each model with ``scripts/check_views.py``: it reads the worst setup and hold slack of every port bit flat (final database, SPEF, the corner's cell libraries) and with the model in place of the block, under the same boundary constraints, and fails where the model, less the margins below, still gives more slack than flat timing. On the final databases of release 1.1 (run R16v, ``make views`` at ``1ddf84e`` on R16's build) the check read (the rest of the ports lie below these figures):
 
 .. list-table::
    :header-rows: 1

@@ -7,9 +7,10 @@ block, instantiated in a wrapper. The check fails where the model gives more sla
 margin (an optimistic model hides misses at the top), where a port is timed in one analysis and not in the other,
 or where either analysis cannot run or leaves a port without a figure.
 
-write_timing_model keeps one value per arc, taken from the max analysis, so the model's early delays and its input
-hold checks are optimistic against the block's min analysis, and its input setup checks leave out the early
-derate of the tree inside the block. The check therefore
+write_timing_model keeps one value per arc, taken from the max analysis, and sets the SDC's timing derates aside
+while it writes, so the model's early delays and its input hold checks are optimistic against the block's min
+analysis, and its input setup checks leave out both the late derate of the data path and the early derate of the
+tree inside the block. The check therefore
 tests the model together with the port margins that the integration notes ask the top to add: it fails where the
 model, with the margin taken off, still gives more slack than flat timing. Ports that the notes tell the top to time
 flat (the resets, whose max-delay exception ignores clock latency, which the model has folded into its arcs) are
