@@ -176,7 +176,7 @@ The plan was reviewed before design work by readers with no part in it, who work
      - A1's router beside A1's sign-off does not fit in memory.
      - Medium
      - A1's route, A1's sign-off and the I/O ECO's routing take the router lock in turn with the base's sign-off.
-     - ``make signoff`` from an empty build folder. In run R19 A1's route waited on the lock until the base's sign-off had ended, the ECO's routing followed it, and no step ran short of memory (the ECO's router peaked at 26.4 GB). R19 failed on A1's ``equiv`` time-out, not on memory, so the release run is still to be made.
+     - ``make signoff`` from an empty build folder, the release run R20: A1's route waited on the lock until the base's sign-off had ended, the ECO's routing followed it, no step ran short of memory (the ECO's router peaked at 26.7 GB), and all three levels signed off. The earlier attempt R19 showed the same order and memory (26.4 GB) and failed on A1's ``equiv`` time-out, not on memory.
 
 Mutant survivors
 ----------------

@@ -1001,7 +1001,7 @@ No cell is added, removed, moved or resized, fill included. The patch routes on 
 Run time and memory
 ~~~~~~~~~~~~~~~~~~~
 
-``make signoff`` builds A1 once the base is final, then the next floorplan's ECO from A1, then signs off A1 and the ECO side by side. A1's route, the ECO's routing stages and A1's sign-off take the router lock in turn with the base's sign-off, because the router takes up to 30 GB and a sign-off's parallel checks several more. Run R19, the first release run, took 3 h 13 min on 14 threads: 1 h 25 min for the base flow, 21 min for the base's sign-off (A1's route waited on the lock meanwhile), 10 min for A1's stages and synthesis, 20.5 min for the ECO's, 50 min for the two last sign-offs side by side and 7 min for their own checks. The ``equiv`` of A1's patched netlist against its own synthesis is the long pole of the last step. In R19 it ran into sign-off's time-out after 2,957 s beside the other sign-off, while the same proof had passed after 40 min in trial R18c under less load, so both revisions' sign-offs now run at twice the time-out (``patience`` 8). We therefore expect about 3.5 hours on 14 threads, and up to about 4 hours when a proof needs its whole time.
+``make signoff`` builds A1 once the base is final, then the next floorplan's ECO from A1, then signs off A1 and the ECO side by side. A1's route, the ECO's routing stages and A1's sign-off take the router lock in turn with the base's sign-off, because the router takes up to 30 GB and a sign-off's parallel checks several more. The release run R20 took 3 h 59 min on 14 threads: 1 h 45 min for the base flow, 30.5 min for the base's sign-off (A1's route waited on the lock meanwhile), 12.5 min for A1's stages and synthesis, 28 min for the ECO's, 56 min for the two last sign-offs side by side and 8 min for their own checks. Other work shared the machine during part of it; run R19, the same flow without it, took 3 h 13 min. The ``equiv`` of A1's patched netlist against its own synthesis is the long pole of the last step: 40 min in trial R18c, 56 min in R20. In R19 it ran into sign-off's time-out after 42 minutes beside the other sign-off, so both revisions' sign-offs run at twice the time-out (``patience`` 8). We therefore expect 3.5 to 4 hours on 14 threads.
 
 The late I/O change
 -------------------

@@ -145,13 +145,7 @@ A1's own checks passed: touched-instance report (``TOUCHED PASS``: 0 cells added
 
 Sign-off's DRC drew the same 89 windows on A1 as in R18c. They cover 114.4 um of the patch's 1,175.7 um of wire, on 10 of the 25 nets, all near cluster c00; none lies over cluster c02 or the lookup's fix.
 
-.. image:: img/r19_a1.png
-
-Revision A1 (R19): cells blue, clock buffers red, macros grey, the patch's 25 nets magenta.
-
-.. image:: img/r19_eco.png
-
-The next floorplan made from A1 (R19): wires on M2 (light blue), M3 (green), M4 (orange), M5 (red), M6 (purple) and M7 (dark blue), macros grey, the clock-gap blockage pink, pins orange.
+The layout pictures of A1 and of the next floorplan that ``scripts/layout_picture.py`` drew from R19's final databases were the same files, byte for byte, as those that it drew from the release run R20's; they are shown in R20's record.
 
 ``runs/signoff.csv`` as R19 wrote it is not committed, since it is to come from the release run.
 

@@ -312,3 +312,21 @@ Each run that decided something has a record in this folder. Slacks are at the s
      - 0
      - 8,812
      - the base's three models passed their checks with R16v's figures; A1's and the next floorplan's views stopped unfinished by a restart of the machine
+   * - R20
+     - ``make signoff`` at ``8da4f7d``, all three levels
+     - +26.2
+     - 0
+     - +4.4
+     - 0
+     - 0
+     - 8,812
+     - release 1.2: SIGNOFF PASS for ``wimble_ahc``, ``wimble_ahc_a1`` and ``wimble_ahc_eco``, every own check passing; figures equal R19's (A0 equal R16's); A1's ``equiv`` 3,335 s; 3 h 59 min
+   * - R20v
+     - ``make -k views`` at ``8da4f7d`` on R20's build
+     - +26.2
+     - 0
+     - +4.4
+     - 0
+     - 0
+     - 8,812
+     - all nine models written; A0's three and the typical and fast models of A1 and the next floorplan pass their checks; the slow models of A1 and the next floorplan fail on ten ``apb_paddr`` setup arcs (+46.6 ps, margin 40), a listed miss; the model derates probe shows why; 29 min

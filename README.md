@@ -4,11 +4,11 @@ Wimble-AHC is the address-handle cache of one datagram send slice of an 800G sca
 
 ![Routed layout, run R15 (base revision): macros grey, wires on M2 (light blue), M3 (green), M4 (orange), M5 (red), M6 (purple) and M7 (dark blue), the clock-gap blockage and the ECO strip along the west edge pink, pins orange](runs/img/r15_base.png)
 
-**Status: release 1.1, at commit `6d9e7fc`, run R16. Release 1.2, which adds revision A1, is in preparation and not yet released.** One uninterrupted `make signoff` from an empty build folder at that commit (run R16, 14 threads, 2 h 29 min) built the base with its spare cells, made the second revision from its routed database by the ECO in `eco/`, and ended in SIGNOFF PASS for `wimble_ahc` (28 checks) and `wimble_ahc_eco` (29 checks) in the modes `func` and `shift` at SS, TT and FF, with every own check passing on both revisions (scan shift, X after reset, clock report, SLVT share, floorplan, spares, and the ECO's touched-instance and clock spacing reports) and every negative case failing as intended. Its figures equal those of run R15, which ran the same flow at `b6e693a` but failed two own checks that did not yet know the spares. `make views` then wrote and checked the hand-off views of both revisions from R16's build; every model check passed at all 1,356 port bits, and its negative case failed as intended. A timing model of the typical corner was added after the release, so that each sign-off corner has one (commit `1ddf84e`). `make views` at that commit on R16's build (run R16v) wrote the slow, typical and fast models of both revisions, and all six passed the model check. `signoff/pending` is empty.
+**Status: release 1.2, at commit `8da4f7d`, run R20.** One uninterrupted `make signoff` from an empty build folder at that commit (run R20, 14 threads, 3 h 59 min) built the base revision A0 with its spare cells, made revision A1 from A0's routed database by the metal-only fix in `eco/a1/`, made the next floorplan's revision from A1's routed database by the I/O ECO in `eco/`, and ended in SIGNOFF PASS for `wimble_ahc` (28 checks), `wimble_ahc_a1` (29 checks) and `wimble_ahc_eco` (29 checks) in the modes `func` and `shift` at SS, TT and FF, with every own check passing on each (scan shift, X after reset, clock report, SLVT share, floorplan, spares, and the touched-instance and clock spacing reports of the two revisions) and every negative case failing as intended. A0's figures equal release 1.1's (run R16) to the last digit that sign-off writes. `runs/signoff.csv` is R20's. `make -k views` at that commit on R20's build (run R20v) wrote the hand-off views of all three levels: A0's three timing models and the typical and fast models of A1 and of the next floorplan pass the model check at all 1,356 port bits, and its negative case failed as intended, but the slow models of A1 and of the next floorplan fail it on ten `apb_paddr` setup arcs, a listed miss (below). `signoff/pending` is empty.
 
-Revision A1 is the specification's change to `CNT_EXCEED` and `ID` (*Wimble-AHC interface*, Function revisions), made on A0's routed database by rewiring 13 spare cells in metal only, as level `wimble_ahc_a1`, and carried into the next floorplan, whose ECO now starts from A1 (*Wimble-AHC plan*, Revision A1). `make a1` builds it in about 8 minutes on 14 threads, and `make signoff` now signs off all three levels. The A1 RTL, bench and model change is the patch `eco/a1/source.patch`, which make applies to a copy under `build/a1/source`, so `rtl/`, `tb/`, `design.json` and the base's flow are unchanged and rebuild A0 exactly. Trial R18c ran the A1 stages on R16's build and ended in SIGNOFF PASS for `wimble_ahc_a1`, with 25 nets rerouted, no cell changed and every mask above M3 unchanged, and then made the next floorplan from A1 and signed it off too (SIGNOFF PASS for `wimble_ahc_eco`), with every own check passing on both and every negative case failing as intended. The first attempt at its release run, R19 (one `make signoff` from an empty build folder at `ee25e14`, 3 h 13 min), signed off the base and the next floorplan with R16's and R18c's figures and every own check passing, but failed A1's `equiv` on sign-off's time-out: the proof that had passed in 40 minutes in R18c did not end in 42 minutes beside the other revision's sign-off. Both revisions' sign-offs now run at twice the time-out (`patience` 8). Release 1.2 is not yet signed off.
+Revision A1 is the specification's change to `CNT_EXCEED` and `ID` (*Wimble-AHC interface*, Function revisions), made on A0's routed database by rewiring 13 spare cells in metal only, as level `wimble_ahc_a1`, and carried into the next floorplan, whose ECO starts from A1 (*Wimble-AHC plan*, Revision A1). In R20 it rerouted 25 nets (sign-off's goal: at most 25), changed no cell and only the masks of M1, M2, M3, V1 and V2, and kept at least +259.5 ps of setup at SS and +35.3 ps of hold at FF on every path through the patch. `make a1` builds it in about 10 minutes on 14 threads. The A1 RTL, bench and model change is the patch `eco/a1/source.patch`, which make applies to a copy under `build/a1/source`, so `rtl/`, `tb/`, `design.json` and the base's flow are unchanged and rebuild A0 exactly. An earlier release run, R19 at `ee25e14`, failed A1's `equiv` on sign-off's time-out under the load of the other revision's sign-off; both revisions' sign-offs now run at twice the time-out (`patience` 8), and in R20 A1's proof passed after 56 minutes.
 
-Release 1.0, at commit `231fd53` (run R14), stays buildable from its commit. Release 1.1 adds 25 clusters of spare cells to the base for metal-only fixes, holds the ECO's new wires to the clock roots' non-default spacing, and removes the cause of the router's DRT-1231 stops.
+Release 1.1, at commit `6d9e7fc` (run R16), signs off A0 and the next floorplan made from A0, and release 1.0, at commit `231fd53` (run R14), A0 without spare cells; both stay buildable from their commits. Release 1.1 added the 25 clusters of spare cells to the base for metal-only fixes, held the ECO's new wires to the clock roots' non-default spacing, and removed the cause of the router's DRT-1231 stops.
 
 What stays an estimate or a weakness:
 
@@ -16,9 +16,9 @@ What stays an estimate or a weakness:
 - The hold slack is small (+4.4 ps at FF in R15 and R16), and flat timing at a top can read hold inside a block a few ps worse than the block alone.
 - The spare flops sit on ungated leaves of `clk`. In R15 they raised the clock skew at SS from R14's 54.7 ps to 71.6 ps and the clock-pin slew from 42.4 to 53.5 ps, both inside the specification's limits (80 ps and 60 ps), and setup at SS fell from +28.0 to +26.2 ps, because tag macro T0's clock now arrives 74 ps after the register that its read data reaches. Feeding the spare flops after the tree instead (trial R17a) brought the tree's median back but gave 87.3 ps of skew on the placement estimate, so it was not adopted.
 - The rtl check is not a full proof. It proved 32,194 of 33,178 compare points and left 984 to 64 random runs of 20,000 cycles, which found no difference. Each of the 984 has a wide parity tree in its cone, either the 64-bit check of a tag word as it is read (which feeds the hit, the way choice and the allocation) or the parity written back with a tag word. They are 980 register next states (fetch-table entries, counts and pending flags, miss-buffer lists and heads, the lookup's decision registers and the bucket's first stage) and `wd_in[63]` of the four tag macros. Synthesis orders the inputs of these XOR trees differently from the RTL, and the prover stops at its conflict limit. Keeping the hierarchy and the register names, ABC's area script and a sign-off patience of 16 did not complete it.
-- DRC ran the kit's deck on 89 of the die's 442 windows of 10 um, a fifth drawn by the check, not on the whole die.
-- A1's `equiv` takes 43 to 47 minutes (trials R18b and R18c), against about 2 minutes for A0's. It passed in both.
-- A1's APB fix runs about 70 um from the APB logic to spare cluster c02 and back, on M2 and M3, because the nearer cluster c00 has a tie net on M4. The clusters left complete reach every register within 55.5 um, against the base's 30 um, since A1 uses two of the 25. Those wires also make A1's slow timing model 46.6 ps optimistic on `apb_paddr` setup arcs (trial R18c), over the 40 ps margin that the integration notes ask of the top, so `make views-a1` fails its model check; the paths keep about 5 ns of slack.
+- DRC ran the kit's deck on 89 of the die's 442 windows of 10 um, a fifth drawn by the check, not on the whole die. On A1 those windows covered 46.3 of the patch's 1,154.5 um of wire, near cluster c00 only (R20's record); the rest of the patch was checked by the router's own DRC only.
+- A1's `equiv` takes 40 to 56 minutes (trials R18b and R18c, release run R20), against about 2 minutes for A0's, and its time is the long pole of `make signoff`. Beside the other revision's sign-off in R19 it ran into the time-out that R20 doubled; a machine slower or more loaded than R20's could still run into it.
+- A1's APB fix runs about 70 um from the APB logic to spare cluster c02 and back, on M2 and M3, because the nearer cluster c00 has a tie net on M4. The clusters left complete reach every register within 55.5 um, against the base's 30 um, since A1 uses two of the 25. Those wires lengthen the `apb_paddr` paths, and the slow timing models of A1 and of the next floorplan are 46.6 ps optimistic on `apb_paddr` setup arcs (run R20v), over the 40 ps margin that the integration notes ask of the top, so `make views` fails their model check. The cause: `write_timing_model` sets the SDC's derates aside, so no model carries the block's 5% on-chip-variation derates (a model written with and without them is the same file, R20's probe), and the longer path adds 5% of its length to the optimism. The paths keep about 5 ns of setup slack in flat timing, and the integration notes tell a top that uses those models to time `apb_paddr` flat or with 50 ps of margin.
 - The ECO's spacing check leaves out the tapered clock ends at the pins, which the router writes without the rule in the base as well. The same ECO route without the fences was not run, so the spacing that R14's wires kept is not known.
 
 ## Targets and results
@@ -27,13 +27,13 @@ Figures are from the runs named, each recorded under `runs/`. The SRAM views are
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Core clock at SS (0.63 V, 100 C) | 800 MHz, setup slack at least 0 | +26.2 ps with extracted parasitics, both modes, both revisions (sign-off; R14 +28.0) | R16 |
-| Hold at SS, TT and FF | slack at least 0 | +8.2 ps at SS, +10.8 ps at TT, +4.4 ps at FF on the base, +8.3, +10.9 and +4.5 ps on the second revision, both modes (sign-off, which reads 8.15 and 8.25 ps at SS; rounded half up) | R16 |
+| Core clock at SS (0.63 V, 100 C) | 800 MHz, setup slack at least 0 | +26.2 ps with extracted parasitics, both modes, on A0, A1 and the next floorplan (sign-off; R14 +28.0) | R20 |
+| Hold at SS, TT and FF | slack at least 0 | +8.2 ps at SS, +10.8 ps at TT, +4.4 ps at FF on A0 and A1, +8.1, +10.7 and +4.5 ps on the next floorplan, both modes (sign-off, which reads 8.150 and 8.117 ps at SS; rounded half up) | R20 |
 | Hit throughput | at least 400 M requests/s | 400.0 M/s (`FIGURE hit_mrps`) | R14, bench `+test=workload` |
 | Hit latency | at most 7 edges, request to descriptor | 6 edges in the workload | bench `+test=workload` |
 | Miss throughput | about 21 M/s at 32 entries and 1.5 us | 28.3 M/s at 43 entries and a 1,200-cycle fill | R14, bench `+test=miss` |
 | Size | about 48,000 cells, `OUTSTANDING_FETCHES` 16 to 48 | 47,100 logic cells in the synthesized netlist at 43 entries (sign-off); in the final database 47,406 without the spares and 48,056 with them (own spare check, which leaves out buffers and ties, so 650 of the 700 spares count) | R16 |
-| SLVT share | at most 25% of cells | 16.1% of 61,909 cells in the final database | R16 |
+| SLVT share | at most 25% of cells | 16.1% of 61,909 cells in the final database, A0 and A1 | R20 |
 | Clock insertion and skew | at most 350 ps and 80 ps at every corner | `clk`: mean 251.8 ps, latest 290.3 ps, skew 71.6 ps at SS; mean 168.7 ps, latest 212.3 ps, skew 66.8 ps at FF, macro clock pins included, with the final parasitics (own clock report; ECO 71.0 ps at SS); `apb_pclk` skew 37.7 and 24.2 ps; clock-pin slew 53.5 ps, limit 60 (sign-off) | R16 |
 | Starting utilization and outline | 53%, 1.6:1, long edges north and south, die at most 41,800 um2 | 52.91%, 255.4 x 159.8 um core (1.598:1), die 41,728 um2 | R14 floorplan check |
 | Pins, layers and ECO strip | sides of the plan, signals on M1 to M7, north half of the west edge free | all 1,360 pins on their edges in order, routing M2 to M7, no cell in the 5.4 um strip | R14 floorplan check |
@@ -41,8 +41,8 @@ Figures are from the runs named, each recorded under `runs/`. The SRAM views are
 | Scan | full scan, nine chains | 10,157 scan flops on nine chains (the 100 spare flops on none), every scan input buffered; a pattern shifted through every chain of the final netlist | R14 |
 | Static IR drop | at most 3% per rail | 1.51% (10.6 mV), worst rail (sign-off) | R16 |
 | DRC and LVS | no class of error beyond a stock block's | DRC passed on 89 of 442 windows drawn by the check, LVS passed (sign-off) | R16 |
-| Metal fix (revision A1) | signed off, no cell changed, every other net's wire kept, as few masks changed as the connections allow | SIGNOFF PASS for `wimble_ahc_a1` (trial, not the release run); 13 spares in 2 clusters, 25 nets rerouted (goal at most 25), 0 cells added, removed, moved or resized; masks of M1 to M3, V1 and V2 changed, V0, V3 to V9, M4 to M9 and Pad unchanged (sign-off's `frozen`); setup and hold equal A0's within 0.03 ps; through the patch at least +259.5 ps of setup at SS and +35.3 ps of hold at FF | R18c |
-| Late I/O change (ECO) | both revisions signed off, at most 3% of instances touched, no clock cell touched, no clock net rerouted | SIGNOFF PASS for `wimble_ahc_eco` (setup +26.2 ps at SS, hold +4.5 ps at FF, 625/680 ps budgets applied); 274 port buffers added (0.44% of 61,909), no cell of the base moved or resized; 0 of 1,557 clock-tree cells and 0 of 1,559 clock nets changed (own touched-instance report); ECO wires at least 0.054 um from clock wires under the rule on M2 and M3 (rule 0.036) and 0.072 um on M4 and M5 (rule 0.048) (own spacing check) | R16 |
+| Metal fix (revision A1) | signed off, no cell changed, every other net's wire kept, as few masks changed as the connections allow | SIGNOFF PASS for `wimble_ahc_a1`; 13 spares in 2 clusters, 25 nets rerouted (goal at most 25), 0 cells added, removed, moved or resized; masks of M1 to M3, V1 and V2 changed, V0, V3 to V9, M4 to M9 and Pad unchanged (sign-off's `frozen`); setup within 0.022 ps of A0's and hold equal to it; through the patch at least +259.5 ps of setup at SS and +35.3 ps of hold at FF (`make a1-patch-paths`) | R20 |
+| Late I/O change (ECO) | the next floorplan made from A1 and signed off, at most 3% of instances touched, no clock cell touched, no clock net rerouted | SIGNOFF PASS for `wimble_ahc_eco` (setup +26.2 ps at SS, hold +4.5 ps at FF, 625/680 ps budgets applied; setup at FF 1.9 ps above release 1.1's second revision, explained in R20's record); 274 port buffers added (0.44% of 61,909), no cell of A1 moved or resized; 0 of 1,557 clock-tree cells and 0 of 1,559 clock nets changed (own touched-instance report); ECO wires at least 0.054 um from clock wires under the rule on M2 and M3 (rule 0.036) and 0.072 um on M4 and M5 (rule 0.048) (own spacing check) | R20 |
 
 The bench passes all twelve runs on the RTL through `signoff`, with mutants caught 27 of 30 over all modules and 20 of 20 in control logic, and 99.2% of lines and 98.6% of branches covered (run R10; the same figures in R14's sign-off). Two survivors change only the order in which waiting fetch requests leave, which the interface note leaves free. The third leaves two ways of each set without a scrub refresh, which shows only after a stamp wrap of 2^23 ticks; the long run `make bench-long` catches it in about 14 minutes, outside sign-off's time. `signoff run --early` on the placed database of R05 passes its sdc, constrained, exceptions and tap checks (45,386 timed endpoints, 18 exceptions).
 
@@ -70,7 +70,7 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs the reference model's tests, the testbench, its coverage and its mutants through `signoff`, A1's bench on the patched copy through `signoff` and its negative case against A0's RTL, the flow through placement, the floorplan check and `signoff run --early` on the placed database. From an empty checkout it took 28 minutes on a 15-core machine, with the bench and placement side by side, measured before coverage was added to it. `make model` runs the protocol models (outside CI). `make signoff` rebuilds the base revision to GDS, makes revision A1 from it by the metal fix in `eco/a1/`, makes the next floorplan's revision from A1 by the ECO in `eco/`, and runs the whole sign-off of all three with the project's own checks. A1's route, the ECO's routing stages and A1's `signoff` wait on a lock until the base's `signoff` has ended, since a router and sign-off's parallel checks do not fit in memory together. We expect the whole run to take about 3.5 hours on 14 threads, and up to about 4 hours when A1's `equiv` needs its whole time-out: run R19 took 3 h 13 min, and A1's `equiv` alone took 40 to 47 minutes in the trials and beside the other sign-off ran into its time-out at 42 minutes (*Wimble-AHC plan*, Run time and memory). `make views` stops at the first level whose model check fails; `make -k views` goes on to the next level. `make views` writes the hand-off views of the three revisions (GDS, LEF abstract, Liberty for the slow, typical and fast corners, netlist, SPEF and SDC) into `build/views/base`, `build/views/a1` and `build/views/eco`.
+It runs the reference model's tests, the testbench, its coverage and its mutants through `signoff`, A1's bench on the patched copy through `signoff` and its negative case against A0's RTL, the flow through placement, the floorplan check and `signoff run --early` on the placed database. From a fresh clone with an empty HOME, `.ci/run` at `1a6ab2c` took 21 minutes on a 15-core machine, with the bench and placement side by side, while the release run R20 was in its synthesis and placement beside it. `make model` runs the protocol models (outside CI). `make signoff` rebuilds the base revision to GDS, makes revision A1 from it by the metal fix in `eco/a1/`, makes the next floorplan's revision from A1 by the ECO in `eco/`, and runs the whole sign-off of all three with the project's own checks. A1's route, the ECO's routing stages and A1's `signoff` wait on a lock until the base's `signoff` has ended, since a router and sign-off's parallel checks do not fit in memory together. We expect the whole run to take about 3.5 hours on 14 threads, and up to about 4 hours when A1's `equiv` needs its whole time-out: run R19 took 3 h 13 min, and A1's `equiv` alone took 40 to 47 minutes in the trials and beside the other sign-off ran into its time-out at 42 minutes (*Wimble-AHC plan*, Run time and memory). `make views` stops at the first level whose model check fails; `make -k views` goes on to the next level. `make views` writes the hand-off views of the three revisions (GDS, LEF abstract, Liberty for the slow, typical and fast corners, netlist, SPEF and SDC) into `build/views/base`, `build/views/a1` and `build/views/eco`.
 
 The timing models leave out what one Liberty view cannot hold: each arc keeps one value, from the max analysis, so early delays and input hold checks are optimistic against the block's own min analysis, and the SRAM views under them are typical only. `make views` measures the optimism of every model against flat timing at every port bit (`scripts/check_views.py`). A top that times the block with the models adds 40 ps of setup and 25 ps of hold margin at the block's ports and times the two resets flat, or times the whole block flat from its netlist and SPEF; the figures are in the integration notes (*Wimble-AHC integration*, Timing models).
 
