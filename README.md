@@ -6,7 +6,7 @@ Wimble-AHC is the address-handle cache of one datagram send slice of an 800G sca
 
 **Status: release 1.2, at commit `8da4f7d`, run R20.** One uninterrupted `make signoff` from an empty build folder at that commit (run R20, 14 threads, 3 h 59 min) built the base revision A0 with its spare cells, made revision A1 from A0's routed database by the metal-only fix in `eco/a1/`, made the next floorplan's revision from A1's routed database by the I/O ECO in `eco/`, and ended in SIGNOFF PASS for `wimble_ahc` (28 checks), `wimble_ahc_a1` (29 checks) and `wimble_ahc_eco` (29 checks) in the modes `func` and `shift` at SS, TT and FF, with every own check passing on each (scan shift, X after reset, clock report, SLVT share, floorplan, spares, and the touched-instance and clock spacing reports of the two revisions) and every negative case failing as intended. A0's figures equal release 1.1's (run R16) to the last digit that sign-off writes. `runs/signoff.csv` is R20's. `make -k views` at that commit on R20's build (run R20v) wrote the hand-off views of all three levels: A0's three timing models and the typical and fast models of A1 and of the next floorplan pass the model check at all 1,356 port bits, and its negative case failed as intended, but the slow models of A1 and of the next floorplan fail it on ten `apb_paddr` setup arcs, a listed miss (below). `signoff/pending` is empty.
 
-Revision A1 is the specification's change to `CNT_EXCEED` and `ID` (*Wimble-AHC interface*, Function revisions), made on A0's routed database by rewiring 13 spare cells in metal only, as level `wimble_ahc_a1`, and carried into the next floorplan, whose ECO starts from A1 (*Wimble-AHC plan*, Revision A1). In R20 it rerouted 25 nets (sign-off's goal: at most 25), changed no cell and only the masks of M1, M2, M3, V1 and V2, and kept at least +259.5 ps of setup at SS and +35.3 ps of hold at FF on every path through the patch. `make a1` builds it in about 10 minutes on 14 threads. The A1 RTL, bench and model change is the patch `eco/a1/source.patch`, which make applies to a copy under `build/a1/source`, so `rtl/`, `tb/`, `design.json` and the base's flow are unchanged and rebuild A0 exactly. An earlier release run, R19 at `ee25e14`, failed A1's `equiv` on sign-off's time-out under the load of the other revision's sign-off; both revisions' sign-offs now run at twice the time-out (`patience` 8), and in R20 A1's proof passed after 56 minutes.
+Revision A1 is the specification's change to `CNT_EXCEED` and `ID` (*Wimble-AHC interface*, Function revisions), made on A0's routed database by rewiring 13 spare cells in metal only, as level `wimble_ahc_a1`, and carried into the next floorplan, whose ECO starts from A1 (*Wimble-AHC plan*, Revision A1). In R20 it rerouted 25 nets (sign-off's goal: at most 25), changed no cell and only the masks of M1, M2, M3, V1 and V2, and kept at least +259.5 ps of setup at SS and +35.3 ps of hold at FF on every path through the patch. `make a1` builds it in about 12 minutes on 14 threads (R20, without the wait on the router lock). The A1 RTL, bench and model change is the patch `eco/a1/source.patch`, which make applies to a copy under `build/a1/source`, so `rtl/`, `tb/`, `design.json` and the base's flow are unchanged and rebuild A0 exactly. An earlier release run, R19 at `ee25e14`, failed A1's `equiv` on sign-off's time-out under the load of the other revision's sign-off; both revisions' sign-offs now run at twice the time-out (`patience` 8), and in R20 A1's proof passed after 56 minutes.
 
 Release 1.1, at commit `6d9e7fc` (run R16), signs off A0 and the next floorplan made from A0, and release 1.0, at commit `231fd53` (run R14), A0 without spare cells; both stay buildable from their commits. Release 1.1 added the 25 clusters of spare cells to the base for metal-only fixes, held the ECO's new wires to the clock roots' non-default spacing, and removed the cause of the router's DRT-1231 stops.
 
