@@ -54,7 +54,8 @@ early: place
 FINAL_SPEF = $(FLOW_RESULTS)/6_final.spef
 
 # Each check is a target of its own, so that "make -k" runs every one of them when one fails.
-OWN_CHECKS = check-scan-shift check-x-after-reset check-clocks check-vt-share check-final-floorplan check-spares
+OWN_CHECKS = check-scan-shift check-x-after-reset check-clocks check-vt-share check-final-floorplan check-spares \
+             check-hold-census
 .PHONY: $(OWN_CHECKS)
 
 own-checks: $(OWN_CHECKS)
@@ -79,6 +80,16 @@ check-final-floorplan: final
 
 check-spares: final
 	python3 scripts/check_spares.py --odb $(FLOW_RESULTS)/6_final.odb --clusters $(FLOW_RESULTS)/spare_clusters.json --plan flow/spares.json
+
+# Hold buffers after the tree step and in the final database, at most half of release 1.2's 4,809 (run R20)
+HOLD_BUFFER_LIMIT = 2404
+
+check-hold-census: final
+	mkdir -p build/checks
+	python3 scripts/hold_census.py --odb $(FLOW_RESULTS)/4_cts.odb --label "A0 tree step" --max-buffers $(HOLD_BUFFER_LIMIT) \
+	  --json build/checks/hold_census_tree.json
+	python3 scripts/hold_census.py --odb $(FLOW_RESULTS)/6_final.odb --label "A0 final" --max-buffers $(HOLD_BUFFER_LIMIT) \
+	  --json build/checks/hold_census_final.json
 
 # The whole sign-off of the three revisions. The base's signoff runs beside its own checks and their failing cases,
 # and beside the revisions made from its final database: A1, the metal fix, then the next floorplan's ECO, which

@@ -27,7 +27,7 @@ ECO_ROUTE_ORFS = $(ORFS) FLOW_VARIANT=eco NUM_CORES=$(ECO_ROUTE_CORES)
 ECO_ENV  = ECO_SDC=$(ECO_SDC) ECO_STRIP_WIDTH=$(ECO_STRIP_WIDTH) ECO_FILL_MARGIN=$(ECO_FILL_MARGIN) \
            ECO_PORT_BUFFER=$(ECO_PORT_BUFFER)
 
-.PHONY: eco eco-checks eco-touched eco-floorplan eco-clocks eco-spares eco-clock-spacing eco-negative eco-signoff clean_eco
+.PHONY: eco eco-checks eco-touched eco-floorplan eco-clocks eco-spares eco-clock-spacing eco-hold-census eco-negative eco-signoff clean_eco
 
 eco: $(ECO_RESULTS)/6_final.gds
 
@@ -61,7 +61,7 @@ $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/5_route.odb $(FLOW_DIR)/final_pre.tcl
 
 # OWN CHECKS
 # Each fails on a miss, and make -k runs the other one as well.
-eco-checks: eco-touched eco-floorplan eco-clocks eco-spares eco-clock-spacing
+eco-checks: eco-touched eco-floorplan eco-clocks eco-spares eco-clock-spacing eco-hold-census
 
 eco-touched: eco
 	$(ECO_PROJECT)/scripts/touched_instances.py --base $(ECO_BASE) --eco $(ECO_RESULTS)/6_final.odb
@@ -85,6 +85,11 @@ eco-clock-spacing: eco
 eco-spares: eco
 	$(ECO_PROJECT)/scripts/check_spares.py --odb $(ECO_RESULTS)/6_final.odb --clusters $(FLOW_RESULTS)/spare_clusters.json \
 	  --plan $(FLOW_DIR)/spares.json --used $(A1_DIR)/patch.json
+
+eco-hold-census: eco
+	mkdir -p $(ECO_CHECKS)
+	python3 $(ECO_PROJECT)/scripts/hold_census.py --odb $(ECO_RESULTS)/6_final.odb --label "next floorplan final" \
+	  --max-buffers $(HOLD_BUFFER_LIMIT) --json $(ECO_CHECKS)/hold_census_final.json
 
 eco-negative: eco
 	$(ECO_PROJECT)/tests/cases/eco_touched/run.sh $(ECO_BASE) $(ECO_CHECKS)/touched_negative

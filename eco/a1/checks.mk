@@ -1,7 +1,8 @@
 A1_CHECKS = $(PROJECT_DIR)/build/a1/checks
 A1_SPARE_LIST  = $(A1_DIR)/patch.json
 
-A1_OWN_CHECKS = a1-touched a1-clocks a1-spares a1-floorplan a1-scan-shift a1-x-after-reset a1-vt-share a1-clock-spacing
+A1_OWN_CHECKS = a1-touched a1-clocks a1-spares a1-floorplan a1-scan-shift a1-x-after-reset a1-vt-share a1-clock-spacing \
+                a1-hold-census
 A1_NEGATIVE   = a1-touched-negative a1-spares-negative a1-spares-base-negative
 
 .PHONY: a1-checks a1-negative $(A1_OWN_CHECKS) $(A1_NEGATIVE)
@@ -43,6 +44,11 @@ a1-vt-share: a1
 # The patch's wires against the clock wires that carry the tree's non-default rule
 a1-clock-spacing: a1
 	$(PROJECT_DIR)/scripts/check_clock_spacing.py --odb $(A1_RESULTS)/6_final.odb --base $(FLOW_RESULTS)/6_final.odb
+
+a1-hold-census: a1
+	mkdir -p $(A1_CHECKS)
+	python3 $(PROJECT_DIR)/scripts/hold_census.py --odb $(A1_RESULTS)/6_final.odb --label "A1 final" \
+	  --max-buffers $(HOLD_BUFFER_LIMIT) --json $(A1_CHECKS)/hold_census_final.json
 
 # NEGATIVE CASES
 a1-negative: $(A1_NEGATIVE)

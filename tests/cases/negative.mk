@@ -10,12 +10,12 @@ FLOW_VARS ?= build/flow/objects/asap7/wimble_ahc/base/vars.sh
 OPENROAD_CHECK = openroad -exit -no_init -threads 4
 
 .PHONY: negative scan-shift-negative x-after-reset-negative clock-report-negative vt-share-negative spares-negative \
-        a1-bench-negative
+        a1-bench-negative hold-census-negative
 
 # Each target passes only when its check reports a mismatch (exit status 1).
 # A check that cannot run exits with 2, which fails the target too.
 negative: scan-shift-negative x-after-reset-negative clock-report-negative vt-share-negative spares-negative \
-          a1-bench-negative
+          a1-bench-negative hold-census-negative
 
 # SCAN SHIFT: two neighbours of chain 0 swapped in the chain file
 scan-shift-negative:
@@ -60,6 +60,13 @@ vt-share-negative:
 # SPARES: one spare removed and the output of another connected
 spares-negative:
 	tests/cases/spares_broken/run.sh $(SPARES_ODB) $(FLOW_RESULTS)/spare_clusters.json flow/spares.json $(NEGATIVE_DIR)/spares_broken
+
+# HOLD CENSUS: a clock gate's test enable on a hold buffer's output, and a limit under the count
+hold-census-negative:
+	tests/cases/hold_census_unclassified/run.sh $(FLOW_RESULTS)/4_cts.odb $(NEGATIVE_DIR)/hold_census_unclassified
+	mkdir -p $(NEGATIVE_DIR)
+	python3 scripts/hold_census.py --odb $(FLOW_RESULTS)/4_cts.odb --max-buffers 0 > $(NEGATIVE_DIR)/hold_census_limit.log; \
+	  status=$$?; tail -1 $(NEGATIVE_DIR)/hold_census_limit.log; test $$status -eq 1 && grep -q 'hold census FAIL' $(NEGATIVE_DIR)/hold_census_limit.log
 
 # A1 BENCH: the bench with the revision A1 define on the A0 RTL
 a1-bench-negative: a1-source
