@@ -68,7 +68,13 @@ export CTS_CLUSTER_DIAMETER   = 50
 export PRE_CTS_TCL            = $(FLOW_DIR)/cts_pre.tcl
 export POST_CTS_TCL           = $(FLOW_DIR)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export HOLD_SLACK_MARGIN      = 10
+export HOLD_SLACK_MARGIN      = 14
+
+# Scan chains stitched again in clock order after the tree
+export WIMBLE_SCAN_HOLD_TARGET    = 12
+export WIMBLE_SCAN_WINDOW         = 25
+export WIMBLE_SCAN_HOP_CAP        = 40
+export WIMBLE_SCAN_HANDOVER_SLACK = 60
 
 # ROUTING
 export MIN_ROUTING_LAYER     = M2

@@ -252,6 +252,13 @@ estimate_parasitics -placement
 # Port budgets count from the registers' mean clock arrival, which exists only now, so the constraints are read again.
 set ::clock_tree_built 1
 source $::env(WIMBLE_SDC)
+
+# SCAN CHAINS IN CLOCK ORDER
+# The tree's database is kept, so that the stitch can be studied without building the tree again.
+write_db $::env(RESULTS_DIR)/4_0_tree.odb
+write_sdc $::env(RESULTS_DIR)/4_0_tree.sdc
+source [file join [file dirname [file normalize [info script]]] scan_restitch.tcl]
+
 repair_timing_helper
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 detailed_placement

@@ -25,7 +25,8 @@ FLOORPLAN_INPUTS = $(FLOW_STAMPS)/synth $(FLOW_DIR)/floorplan.py $(FLOW_DIR)/mac
                    $(FLOW_CONFIG):REPAIR\ MARGINS
 PLACE_INPUTS     = $(FLOW_STAMPS)/floorplan $(FLOW_DIR)/global_place_post.tcl $(FLOW_DIR)/scan_stitch.tcl $(FLOW_DIR)/spares.tcl \
                    $(FLOW_DIR)/spares.json $(FLOW_DIR)/place_post.tcl $(FLOW_CONFIG):PLACEMENT
-CTS_INPUTS       = $(FLOW_STAMPS)/place $(FLOW_DIR)/cts_pre.tcl $(FLOW_DIR)/cts_post.tcl $(FLOW_CONFIG):CLOCK\ TREE
+CTS_INPUTS       = $(FLOW_STAMPS)/place $(FLOW_DIR)/cts_pre.tcl $(FLOW_DIR)/cts_post.tcl $(FLOW_DIR)/scan_restitch.tcl \
+                   $(FLOW_CONFIG):CLOCK\ TREE
 ROUTE_INPUTS     = $(FLOW_STAMPS)/cts $(FLOW_DIR)/grt_pre.tcl $(FLOW_CONFIG):ROUTING
 REPAIR_INPUTS    = $(FLOW_STAMPS)/route $(FLOW_DIR)/route_repair.tcl $(FLOW_DIR)/route_extract.tcl $(FLOW_DIR)/route_retry.tcl \
                    $(FLOW_DIR)/route_session.tcl \

@@ -97,7 +97,7 @@ if {$::design_misses > 0} {
 # RSZ-3009 (insert_buffer found no load to buffer ahead of a register's scan input). There the margin is 0, so that
 # only a real miss is repaired; a real miss at a register's input would still stop the stage.
 set frozen_clock [expr {[info exists ::env(ROUTE_FROZEN_CLOCK)] && $::env(ROUTE_FROZEN_CLOCK)}]
-set ::env(HOLD_SLACK_MARGIN) [expr {$frozen_clock ? 0 : 5}]
+set ::env(HOLD_SLACK_MARGIN) [expr {$frozen_clock ? 0 : 10}]
 repair_timing_helper
 
 # LEGALIZATION
