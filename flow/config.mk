@@ -68,7 +68,7 @@ export CTS_CLUSTER_DIAMETER   = 50
 export PRE_CTS_TCL            = $(FLOW_DIR)/cts_pre.tcl
 export POST_CTS_TCL           = $(FLOW_DIR)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export HOLD_SLACK_MARGIN      = 14
+export HOLD_SLACK_MARGIN      = 12
 
 # Scan chains stitched again in clock order after the tree
 export WIMBLE_SCAN_HOLD_TARGET    = 12

@@ -307,6 +307,14 @@ proc walk {flops entry exit} {
     return [untangle $order]
 }
 
+proc path_length {order} {
+    set length 0.0
+    for {set i 1} {$i < [llength $order]} {incr i} {
+        set length [expr {$length + [distance [lindex $order [expr {$i - 1}]] [lindex $order $i]]}]
+    }
+    return $length
+}
+
 # 2-opt on a walk with both ends kept: a stretch is reversed wherever that shortens the walk.
 proc untangle {order} {
     set count [llength $order]
@@ -393,6 +401,12 @@ foreach {number chain} $chains {
                 set exits [list $entry]
             }
         }
+        # A hop is judged with the walk through the group that it ends.
+        set walks [dict create]
+        foreach exit $exits {
+            set path [walk $members $entry $exit]
+            dict set walks $exit [list $path [path_length $path]]
+        }
         set best {}
         foreach candidate $window {
             foreach exit $exits {
@@ -400,11 +414,11 @@ foreach {number chain} $chains {
                 set length [distance $exit $next]
                 set safe [expr {[step_slack $exit $next] >= $hold_target}]
                 set rank [expr {$length <= $hop_cap ? ($safe ? 0 : 1) : 2}]
-                lappend best [list $rank $length $candidate $exit $next $safe]
+                lappend best [list $rank [expr {$length + [lindex [dict get $walks $exit] 1]}] $candidate $exit $next $safe $length]
             }
         }
-        lassign [lindex [lsort -integer -index 0 [lsort -real -index 1 $best]] 0] rank length next_group exit next safe
-        lappend order {*}[walk $members $entry $exit]
+        lassign [lindex [lsort -integer -index 0 [lsort -real -index 1 $best]] 0] rank cost next_group exit next safe length
+        lappend order {*}[lindex [dict get $walks $exit] 0]
         dict incr totals hops
         if {!$safe} { dict incr totals unsafe_hops }
         if {$length > $hop_cap} { dict incr totals long_hops }
