@@ -301,7 +301,8 @@ Scan
 - Nine chains, eight on ``clk`` (``scan_in[7:0]`` to ``scan_out[7:0]``) and chain 8 on ``apb_pclk`` (``scan_in[8]`` to ``scan_out[8]``). No chain mixes clocks, so the block has no lockup latches, and the tester must shift chain 8 with ``apb_pclk``.
 - ``scan_en`` is common to all chains. It must be 0 in functional mode and 1 in shift, where both clocks run at 100 MHz and every gated clock runs.
 - Shift needs no reset control, because the logic has only synchronous resets.
-- Chains are stitched after global placement in placement order and balanced. The stitch step writes each chain's order to ``scan_chains.json`` beside the results.
+- Chains 0 to 7 hold 1,183 or 1,184 flops each and chain 8 holds 689, 10,157 in all, so a pattern loads in 1,184 shift cycles (11.8 us at 100 MHz). A chain of odd length inverts its data.
+- The chains are balanced at placement and stitched again after the clock tree in clock order: inside a chain, the flops of one clock buffer or gate follow each other, and the groups run from the latest clock arrival to the earliest. The order is therefore neither the placement's nor the RTL's. The tree step writes each chain's order to ``scan_chains.json`` beside the results, and a test program must take the order from there.
 - The spare flops (below) are in no chain.
 
 Spare cells

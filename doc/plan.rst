@@ -668,7 +668,19 @@ Scan
 
 - Synthesis maps to plain flops. After synthesis each flop is replaced by its SDFH scan equivalent, which has the same QN output.
 - Nine chains are built, eight over the flops on ``clk`` (``scan_in[7:0]`` to ``scan_out[7:0]``) and one over those on ``apb_pclk`` (``scan_in[8]`` to ``scan_out[8]``). No chain mixes clocks, and no lockup latches are needed.
-- Chains are stitched after global placement in placement order and balanced. With 9,047 flops on ``clk`` and 689 on ``apb_pclk`` in the first flow synthesis, a core chain holds about 1,130 flops and loads in about 11.3 us at 100 MHz.
+- Chains are first stitched after global placement in placement order and balanced, so that placement and the tree see every scan net. The 10,157 scan flops of the 43-entry netlist make eight ``clk`` chains of 1,183 or 1,184 flops and one ``apb_pclk`` chain of 689, and a core chain loads in about 11.8 us at 100 MHz. The 100 spare flops are on no chain.
+- Placement order ignores the clock. A scan input fed from a neighbour whose clock arrives earlier needs hold buffers, and in release 1.2 the tree step's repair put 3,235 of its 4,809 hold buffers on scan inputs (hold census of run R20's tree step). The chains are therefore stitched again once the tree is built, before the tree step's timing repair (next section).
+
+Scan order after the tree
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each chain keeps its flops, ports and clock, and only its scan nets (``QN`` to ``SI``) are reconnected. The flops of a chain are grouped by the clock buffer or gate that drives them. The groups follow each other from the latest clock arrival at FF to the earliest, so that a hand-over from one group to the next normally runs from a later clock to an earlier one.
+
+- A group is walked from its entry flop, always to the nearest flop left, and the walk is then shortened by 2-opt with both ends kept.
+- The next group is taken from the groups whose median arrival lies within 25 ps of the latest left. Among them the hand-over is the pair of flops whose hold slack, estimated at FF and at SS, keeps 12 ps (the +8 ps target and 4 ps for routing) and whose hop plus the walk through the group that it ends is shortest. A hop over 40 um is taken only where no other is possible, and a step that no candidate makes safe is left to the repair.
+- The hand-over flop needs 60 ps of setup slack at SS on its output, because the hop loads its functional net.
+- The estimate of a step from flop A to flop B is A's output arrival, less B's late clock arrival, hold time and uncertainty, plus the common-path credit of the deepest clock cell that A and B share. The first three come from the chains in placement order, one timing per scene, and the credit of a cell from the present steps that meet at it. On the present steps the estimate gives the timed slack to within 0.6 ps for 99% of them (trial R21a).
+- No chain ends on a synchronizer stage, as at placement, and the new order is written to ``scan_chains.json`` for the scan shift simulation.
 - Each clock gate is an ``ahc_clock_gate``, an ICG whose test enable is driven by ``scan_en``. In shift all gated clocks run.
 - Synchronizer flops may sit inside a chain, but no chain ends on a synchronizer's first stage, because ``scan_out`` would then follow a flop that samples the other domain.
 - Shift needs no reset control, because the resets are synchronous. The flow leaves ``scan_en`` free during repair so that the shift paths get hold repair.

@@ -27,7 +27,7 @@ ECO_ROUTE_ORFS = $(ORFS) FLOW_VARIANT=eco NUM_CORES=$(ECO_ROUTE_CORES)
 ECO_ENV  = ECO_SDC=$(ECO_SDC) ECO_STRIP_WIDTH=$(ECO_STRIP_WIDTH) ECO_FILL_MARGIN=$(ECO_FILL_MARGIN) \
            ECO_PORT_BUFFER=$(ECO_PORT_BUFFER)
 
-.PHONY: eco eco-checks eco-touched eco-floorplan eco-clocks eco-spares eco-clock-spacing eco-hold-census eco-negative eco-signoff clean_eco
+.PHONY: eco eco-checks eco-touched eco-floorplan eco-clocks eco-spares eco-clock-spacing eco-hold-census eco-scan-shift eco-vt-share eco-negative eco-signoff clean_eco
 
 eco: $(ECO_RESULTS)/6_final.gds
 
@@ -61,7 +61,7 @@ $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/5_route.odb $(FLOW_DIR)/final_pre.tcl
 
 # OWN CHECKS
 # Each fails on a miss, and make -k runs the other one as well.
-eco-checks: eco-touched eco-floorplan eco-clocks eco-spares eco-clock-spacing eco-hold-census
+eco-checks: eco-touched eco-floorplan eco-clocks eco-spares eco-clock-spacing eco-hold-census eco-scan-shift eco-vt-share
 
 eco-touched: eco
 	$(ECO_PROJECT)/scripts/touched_instances.py --base $(ECO_BASE) --eco $(ECO_RESULTS)/6_final.odb
@@ -85,6 +85,14 @@ eco-clock-spacing: eco
 eco-spares: eco
 	$(ECO_PROJECT)/scripts/check_spares.py --odb $(ECO_RESULTS)/6_final.odb --clusters $(FLOW_RESULTS)/spare_clusters.json \
 	  --plan $(FLOW_DIR)/spares.json --used $(A1_DIR)/patch.json
+
+# The chains as the base's tree step stitched them, through the ECO's port buffers
+eco-scan-shift: eco
+	python3 $(ECO_PROJECT)/scripts/scan_shift_sim.py --netlist $(ECO_RESULTS)/6_final.v \
+	  --chains $(FLOW_RESULTS)/scan_chains.json --work $(ECO_CHECKS)/scan_shift
+
+eco-vt-share: eco
+	ODB_FILE=$(ECO_RESULTS)/6_final.odb openroad -exit -no_init -threads 4 $(ECO_PROJECT)/scripts/vt_share.tcl
 
 eco-hold-census: eco
 	mkdir -p $(ECO_CHECKS)
