@@ -81,8 +81,8 @@ check-final-floorplan: final
 check-spares: final
 	python3 scripts/check_spares.py --odb $(FLOW_RESULTS)/6_final.odb --clusters $(FLOW_RESULTS)/spare_clusters.json --plan flow/spares.json
 
-# Hold buffers after the tree step and in the final database, at most half of release 1.2's 4,809 (run R20)
-HOLD_BUFFER_LIMIT = 2404
+# Hold buffers after the tree step and in the final database, at most half of the 7,776 of release 1.2's tree step
+HOLD_BUFFER_LIMIT = 3888
 
 check-hold-census: final
 	mkdir -p build/checks

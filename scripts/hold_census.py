@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Hold-buffer census of one database: the timing repair's hold buffers counted by the final load of each chain.
 
-A hold buffer is a cell that the timing repair inserted for hold (instance name holdN). A chain is a set of hold
+A hold buffer is a cell that the timing repair inserted for hold (instance name holdN, inside any module). A chain is a set of hold
 buffers that drive one another, directly or through plain buffers (any other BUF cell). Its loads are the pins that
 its buffers drive outside the chain, found by tracing through plain buffers to the first pin that is not a buffer's
 input. Each load pin falls into one class:
@@ -33,7 +33,7 @@ try:
 except ImportError:
     os.execvp("openroad", ["openroad", "-python", "-exit", __file__] + sys.argv[1:])
 
-HOLD = re.compile(r"^hold\d+$")
+HOLD = re.compile(r"(^|/)hold\d+$")
 CLASSES = ("scan_input", "flop_data", "scan_enable", "sram_input", "output_port", "logic")
 FLOPS = ("SDF", "DFF", "DHL", "DLL", "ASYNC_DFF")
 NOT_LOGIC = ("TAPCELL", "FILLER", "DECAP", "TIE", "ICG")
@@ -88,7 +88,7 @@ def classify(iterm):
 
 
 def census(block):
-    holds = [inst for inst in block.getInsts() if HOLD.match(inst.getName())]
+    holds = [inst for inst in block.getInsts() if HOLD.search(inst.getName())]
     hold_set = {inst.getName() for inst in holds}
     for inst in holds:
         if not is_buffer(inst):
