@@ -68,7 +68,29 @@ Hand-off views
 Timing models
 ~~~~~~~~~~~~~
 
-The models are written from the flow's SDC without its driving cell, since the top drives the ports with its own cells. They keep one value per arc, taken from the max analysis, and rest on the typical-only SRAM views. They also leave out the block's on-chip-variation derates (5% early and late on cells and nets, 10% on the SRAMs), because ``write_timing_model`` sets the SDC's derates aside while it writes: in run R20 the base's slow model written from the SDC with its derates and the one written from the same SDC without them were the same file. At the top, the global derates then apply to the models' delay arcs as to any cell's, but not to their setup and hold checks. Against flat timing of the same corner, the models are therefore optimistic: the early clock-to-output delays and the input hold checks by the spread of the derates over the path inside the block, and the input setup checks by 5% of the data path and 5% of the tree inside the block. The longer a port's path inside the block, the larger its setup optimism. Read on R20's base with the derates taken out of both analyses, the slow model's worst setup optimism fell from 36.4 ps on ``apb_paddr[11]`` to 17.5 ps on ``fetch_data[10]``. ``make views`` measures this for each model with ``scripts/check_views.py``: it reads the worst setup and hold slack of every port bit flat (final database, SPEF, the corner's cell libraries) and with the model in place of the block, under the same boundary constraints, and fails where the model, less the margins below, still gives more slack than flat timing. On the final databases of release 1.2 (run R20v, ``make -k views`` at ``8da4f7d`` on R20's build) the check read (the rest of the ports lie below these figures):
+The models are written from the flow's SDC without its driving cell, since the top drives the ports with its own cells. They keep one value per arc, taken from the max analysis, and rest on the typical-only SRAM views. ``write_timing_model`` sets the SDC's derates aside while it writes (in run R20 the base's slow model written from the SDC with its derates and the one written from the same SDC without them were the same file), so ``make views`` puts the block's on-chip-variation derates (5% early and late on cells and nets, 10% on the SRAMs) into the models' input checks afterwards. In the session that writes a model, it reads the worst setup and hold slack of every input port bit with the derates and again without them, each counted from the port's own arrival, and ``scripts/model_derates.py`` adds the difference to every value of that port's setup and hold check tables. The input check arcs therefore carry the block's derates. The clock-to-output delay arcs are left as written, and the top derates them with its own ``-cell_delay`` derates like any cell's.
+
+``make views`` measures each model against flat timing with ``scripts/check_views.py``: it reads the worst setup and hold slack of every port bit flat (final database, SPEF, the corner's cell libraries) and with the model in place of the block, under the same boundary constraints, and fails where the model, less the margins below, still gives more slack than flat timing. What stays optimistic is at the outputs: the early clock-to-output delays against the block's min analysis, and the clock-to-output delays at setup, whose optimism did not change when R20's probe took the derates out of both analyses. On release 1.2's base, built again at ``60b4174`` and read from its routed database before the repair stage, the slow model read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slow model of the base
+     - Worst setup optimism (ps)
+     - Worst hold optimism (ps)
+   * - Input checks without the derates
+     - 36.5 (``apb_paddr[11]``)
+     - 22.0 (``scan_in[4]``)
+   * - Input checks with the derates
+     - 0.0
+     - 0.0
+   * - Outputs, in both models
+     - 18.3 (``fetch_data[10]``)
+     - 22.2 (``hdr_valid``)
+
+The offset added to ``scan_en`` (32.4 ps of setup, 16.5 ps of hold) is that of its paths to ``clk``, and it is also added to the checks to ``apb_pclk``, where it leaves the model 18.3 ps of setup and 6.5 ps of hold more pessimistic than flat timing. The slow models of A1 and of the next floorplan have not yet been measured with the derates in their input checks.
+
+The release 1.2 models (run R20v, ``make -k views`` at ``8da4f7d`` on R20's build) were written without the derates in their input checks, and the check read (the rest of the ports lie below these figures):
 
 .. list-table::
    :header-rows: 1
@@ -104,7 +126,7 @@ The models are written from the flow's SDC without its driving cell, since the t
      - 28.4 (``apb_paddr[11]``)
      - 17.3 (``fill_valid``)
 
-So a top that times the block with these models adds 40 ps of setup and 25 ps of hold margin at the block's ports, or times the block flat with its netlist and SPEF. The slow models of A1 and of the next floorplan fail the check on ten ``apb_paddr`` bits (``[2]`` to ``[11]``, up to 46.6 ps of setup optimism), because A1's patch lengthens those paths inside the block by about 237 ps and the models leave out the 5% late derate on that length. A top that uses either of those slow models times ``apb_paddr`` flat, or gives those inputs 50 ps of setup margin; their flat setup slack at SS is about 5 ns. ``make views`` reports this as a failing check, and it stays one. The resets ``rst_n`` and ``apb_presetn`` are timed flat: their max-delay exception ignores clock latency, which a model has folded into its arcs (the slow model gave them 229.6 and 108.0 ps more setup slack than flat timing on R16's base). The check is seen to fail on the base's slow model given as its fast one, the error of a fast model written with the slow libraries loaded (``make views-negative``).
+So a top that times the block with these models adds 40 ps of setup and 25 ps of hold margin at the block's ports, or times the block flat with its netlist and SPEF. The release 1.2 slow models of A1 and of the next floorplan fail the check on ten ``apb_paddr`` bits (``[2]`` to ``[11]``, up to 46.6 ps of setup optimism), because A1's patch lengthens those paths inside the block by about 237 ps and those models leave out the 5% late derate on that length. A top that uses either of those two release 1.2 models times ``apb_paddr`` flat, or gives those inputs 50 ps of setup margin; their flat setup slack at SS is about 5 ns. The resets ``rst_n`` and ``apb_presetn`` are timed flat: their max-delay exception ignores clock latency, which a model has folded into its arcs (the slow model gave them 229.6 and 108.0 ps more setup slack than flat timing on R16's base). The check is seen to fail on the base's slow model given as its fast one, the error of a fast model written with the slow libraries loaded (``make views-negative``), and the derate script is seen to stop on offsets that name a port the model lacks (``make views-derates-negative``).
 
 - The ``6_final.sdc`` that the flow writes is its own constraint set, which lacks the functional mode's case analysis on ``scan_en``. Integration takes the two mode files instead. Both are in ps and fF and read the ``signoff`` command's SDC procedures for the mean clock arrival.
 - The SRAM masters are the kit's placeholder macros, which have no layout, so they are empty cells in the GDS.

@@ -7,19 +7,20 @@ block, instantiated in a wrapper. The check fails where the model gives more sla
 margin (an optimistic model hides misses at the top), where a port is timed in one analysis and not in the other,
 or where either analysis cannot run or leaves a port without a figure.
 
-write_timing_model keeps one value per arc, taken from the max analysis, and sets the SDC's timing derates aside
-while it writes, so the model's early delays and its input hold checks are optimistic against the block's min
-analysis, and its input setup checks leave out both the late derate of the data path and the early derate of the
-tree inside the block. The check therefore
-tests the model together with the port margins that the integration notes ask the top to add: it fails where the
-model, with the margin taken off, still gives more slack than flat timing. Ports that the notes tell the top to time
+write_timing_model keeps one value per arc, taken from the max analysis, so the model's early delays are optimistic
+against the block's min analysis. It also sets the SDC's timing derates aside while it
+writes. views.mk puts the block's derates back into the input setup and hold checks (scripts/model_derates.py, with
+the offsets that flow/views.tcl measures) and leaves the delay arcs to the top's derates. The check therefore tests
+the model together with the port margins that the integration notes ask the top to add: it fails where the model,
+with the margin taken off, still gives more slack than flat timing. Ports that the notes tell the top to time
 flat (the resets, whose max-delay exception ignores clock latency, which the model has folded into its arcs) are
 listed with their figures and left out of the comparison.
 
 The boundary constraints are the model's SDC (views.mk's model.sdc) with each I/O delay's reference pin dropped, so
 that both analyses count the delays from the clock port, and, in the model's analysis, without the commands that name
-the block's inside (the SRAMs' derates, exceptions to internal pins). The global derates stay in both: at the top they
-apply to the model's arcs as to any cell's.
+the block's inside (the SRAMs' derates, exceptions to internal pins). The global derates stay in both, because at the
+top they apply to the model's delay arcs as to any cell's. They do not reach its check arcs, which carry the block's
+own derates.
 
 Usage: check_views.py --corner fast --liberty wimble_ahc_fast.lib --odb 6_final.odb --netlist 6_final.v
                       --spef 6_final.spef --sdc model.sdc --work DIR --setup-margin 35 --hold-margin 25

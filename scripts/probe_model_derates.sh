@@ -18,7 +18,7 @@ sed -e '/^set_timing_derate/d' "$work/with.sdc" > "$work/without.sdc"
 echo "probe: set_timing_derate lines: $(grep -c '^set_timing_derate' "$work/with.sdc") with, $(grep -c '^set_timing_derate' "$work/without.sdc") without"
 for variant in with without; do
   ODB_FILE=$results/6_final.odb SDC_FILE=$work/$variant.sdc SPEF_FILE=$results/6_final.spef VIEWS_CORNER=slow \
-    LIBERTY_FILE=$work/model_$variant.lib LEF_FILE= DESIGN_NAME=wimble_ahc \
+    LIBERTY_FILE=$work/model_$variant.lib LEF_FILE= DESIGN_NAME=wimble_ahc OFFSETS_FILE=$work/offsets_$variant.txt \
     openroad -exit -no_init -no_splash -threads 2 -log "$work/write_$variant.log" "$project/flow/views.tcl" > /dev/null 2>&1 \
     && test -s "$work/model_$variant.lib" || { echo "probe: writing the model $variant derates failed"; exit 2; }
 done
