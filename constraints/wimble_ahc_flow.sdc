@@ -10,16 +10,6 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }
 
-# SRAM HOLD MARGIN
-# The SRAM inputs lost 25 ps of hold between the global-route repair and extraction in R09, so their repairs keep 30 ps
-# over sign-off's requirement. The repairs after global route work to 10 ps, so the macros' clock pins carry 20 ps more
-# hold uncertainty than the rest. An uncertainty on a
-# pin replaces the clock's for that pin, so the pins' setup uncertainty is set again: with -hold alone, R10's flow
-# timed the SRAM inputs without the 35 ps, and read +37.4 ps where sign-off read +2.4 ps (tag write data).
-set sram_clock_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ fake*"] -filter "name =~ *clk"]
-set_clock_uncertainty -setup 35 $sram_clock_pins
-set_clock_uncertainty -hold 28 $sram_clock_pins
-
 # DERATES
 set_timing_derate -early -cell_delay 0.95
 set_timing_derate -early -net_delay 0.95

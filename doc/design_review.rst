@@ -177,6 +177,26 @@ The plan was reviewed before design work by readers with no part in it, who work
      - Medium
      - A1's route, A1's sign-off and the I/O ECO's routing take the router lock in turn with the base's sign-off.
      - ``make signoff`` from an empty build folder, the release run R20: A1's route waited on the lock until the base's sign-off had ended, the ECO's routing followed it, no step ran short of memory (the ECO's router peaked at 26.7 GB), and all three levels signed off. The earlier attempt R19 showed the same order and memory (26.4 GB) and failed on A1's ``equiv`` time-out, not on memory.
+   * - R22
+     - Chains ordered by clock arrival alone put hops of about 140 um on functional outputs after the repair, which costs setup at SS on the lookup loop and power.
+     - High
+     - The next group comes from a window of 25 ps below the latest arrival left, by the shortest hop plus walk among hold-safe hand-overs. Hops over 40 um are taken only where nothing else is possible, and a hand-over flop needs 60 ps of setup slack at SS on its output (plan, Scan order after the tree).
+     - Trials R21a to R21c at the tree step and global route: 9 hops over 40 um of 1,127, no hand-over from a flop under 60 ps, setup at SS +25.1 ps after the global-route repair, flop-to-flop distance 25.2 mm against 16.1 mm, global-route wire +1.9% (R21b). The release run's wire length and setup are still to come.
+   * - R23
+     - Nominal arrivals at FF are not what sign-off's hold sees: derates beyond the common point, the uncertainty, and groups that swap order between FF and SS.
+     - Medium
+     - Each step is estimated at FF and at SS from the present chains' timing, with the derates, the common-path credit of the shared clock cell and the 8 ps of uncertainty, against 12 ps. The estimate is checked against the timed slack of the present steps and of the new ones.
+     - The tree step's log: the estimate gave the present steps' slack to within 0.6 ps for 99% of them, and the new steps' timed slack was at most 11.2 ps below it for 99% (R21b). Sign-off's hold at SS, TT and FF in both modes, in trial R21b and in the release run.
+   * - R24
+     - The census mixed chains and load pins and did not trace through buffers, and the half-count target is not budgeted against the non-scan buffers at the higher margin.
+     - Medium
+     - ``scripts/hold_census.py`` joins hold buffers into chains through plain buffers, gives each chain one class, and sums buffers and chains by class to the totals. It also counts the hold buffers that the repair puts inside modules, which the first census left out (7,776 in release 1.2's tree step, not 4,809).
+     - The census of release 1.2's tree step and of each trial (R21's record). At R21b's margins the chains that do not end on scan inputs alone hold 4,325 buffers, over the 3,888 that half of the full count allows, so the target cannot be met by the scan order alone. ``check-hold-census`` and its two negative cases.
+   * - R25
+     - Removing RVT buffers raises the SLVT share, to about 17.4% at most.
+     - Low
+     - None needed.
+     - The own SLVT check on all three levels (``check-vt-share``, ``a1-vt-share``, ``eco-vt-share``).
 
 Mutant survivors
 ----------------

@@ -574,13 +574,15 @@ Repair margins
 The flow repairs with estimated parasitics until global route, and sign-off times the extracted ones. The margins cover what that step cost in run R09.
 
 - Setup. R09 lost 20.9 ps between the last repair (+0.5 ps at global route) and sign-off (-20.4 ps), so every repair from the floorplan on works to 25 ps.
-- Hold at the SRAM inputs. The SRAM write data lost 25.3 ps between global route (+5.0 ps) and sign-off (-20.3 ps at FF), more than any register input, because the write-data nets cross the macros. The flow's SDC gives the SRAM clock pins 33 ps of hold uncertainty, 25 ps above the rest, and the other endpoints keep the flow's 10 ps after the tree and 5 ps after global route. An uncertainty set on a pin replaces the clock's for that pin, so the SDC sets the setup uncertainty of those pins again (35 ps, as the clock's).
+- Hold. Release 1.2 repaired hold to 10 ps after the tree and to 5 ps after global route and in the repair stage, and sign-off read +4.4 ps at FF (run R20), 0.6 ps under the last repair's margin. Release 1.3 aims at +8 ps at FF, so the repairs after global route work to 10 ps, and the tree step to 12 ps, which leaves room for what global routing takes.
+- Hold at the SRAM inputs. The SRAM write data lost 25.3 ps between global route (+5.0 ps) and sign-off (-20.3 ps at FF) in R09, more than any register input, because the write-data nets cross the macros. Until release 1.2 the flow's SDC therefore gave the SRAM clock pins 25 ps more hold uncertainty than the rest, so that every hold repair padded the SRAM inputs ahead of routing. That padding cost 1,177 hold buffers after the tree and 15,040 um of global-route wire in trial R21c, while the repair stage, on extracted parasitics, added 141 hold buffers in its first round for every kind of endpoint. The SRAM pins now keep the clock's uncertainty, and the repair stage mends their loss where extraction shows it.
 - Slew and capacitance. Nine slew misses with global-route parasitics became 159 with extracted ones, so the repairs aim 20% under the library limits (256 ps against 320 ps at SS).
 - Whatever extraction still takes is repaired on the routed database with extracted parasitics, with incremental routing of the touched nets (the repair stage, ahead of the final stage). There the parasitics are the extracted ones, so the stage keeps only the margins that cover its own changes and sign-off's difference:
 
-  - setup keeps 25 ps for the nets that are routed again. On R10's database sign-off's setup at SS stood 11.1 ps under the stage's own figure (+2.4 against +13.5 ps). The cause was the flow's SDC: the extra hold uncertainty on the SRAM clock pins replaced the clock's uncertainty there, setup included, so the flow timed the SRAM inputs 35 ps too kindly. The SDC now sets both at those pins;
-  - hold works to 5 ps, as after global route, since only the nets that are routed again carry estimates;
+  - setup keeps 25 ps for the nets that are routed again. On R10's database sign-off's setup at SS stood 11.1 ps under the stage's own figure (+2.4 against +13.5 ps). The cause was the flow's SDC: the extra hold uncertainty on the SRAM clock pins replaced the clock's uncertainty there, setup included, so the flow timed the SRAM inputs 35 ps too kindly. The SDC then set both at those pins. Since trial R21c the SRAM pins keep the clock's uncertainty, and the SDC sets neither;
+  - hold works to 10 ps, as after global route, since only the nets that are routed again carry estimates;
   - the design repair runs only when the extracted parasitics break a slew, capacitance or fanout limit. On R10's database its 20% margins, set for the step from estimates to extraction, added 36 buffers on nets that broke no limit once extracted;
+  - a second round repairs what routing the first round's changes took, from the first round's routed database and its extraction. In trials R21b and R21c the first round reached +25.5 ps of setup on its estimates and read +18.4 and +18.7 ps at SS once its changes were routed and extracted, and R21c's hold at FF fell from +10.0 to +3.8 ps;
   - with no cell changed, the routed database stands and the router does not run. Otherwise the wires of the changed nets are destroyed and the router runs on the whole design, keeping the other wires. The router cuts every wire at the edges of its workers, and a kept wire whose cut falls inside one of its own pins stops the next router on DRT-1231 when the worker on one side of the cut holds none of the pin's access points (the SDFH scan-enable bar, run R15a). Such nets are unrouted before the first attempt as well. Should a pin still lose its access, its net is unrouted and the router runs again, and if that fails as well, every signal net outside the clock tree is routed again from its global route.
 
 Timing budgets

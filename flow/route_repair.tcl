@@ -1,5 +1,9 @@
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_route_unrepaired.odb 5_route.sdc
+
+# A second round starts from the first round's routed database.
+set input [expr {[info exists ::env(WIMBLE_REPAIR_INPUT)] ? $::env(WIMBLE_REPAIR_INPUT) : "5_route_unrepaired"}]
+set round [expr {$input eq "5_route_unrepaired" ? "" : "second_"}]
+load_design $input.odb 5_route.sdc
 
 # Port budgets count from the registers' mean clock arrival, as after the clock tree stage.
 set ::clock_tree_built 1
@@ -27,7 +31,7 @@ proc report_figures {stage} {
     foreach corner $::env(CORNERS) {
         set setup_ends [llength [find_timing_paths -path_delay max -scenes $corner -group_path_count 1000000 -slack_max 0]]
         set hold_ends [llength [find_timing_paths -path_delay min -scenes $corner -group_path_count 1000000 -slack_max 0]]
-        set report $::env(REPORTS_DIR)/5_4_route_repair_${stage}_$corner.rpt
+        set report $::env(REPORTS_DIR)/5_4_route_repair_${::round}${stage}_$corner.rpt
         report_check_types -max_slew -max_capacitance -max_fanout -violators -scenes $corner > $report
         set counts {slew 0 capacitance 0 fanout 0}
         set check ""
@@ -47,7 +51,7 @@ proc report_figures {stage} {
     return $misses
 }
 
-extract_corners 5_route_unrepaired.odb $::env(RESULTS_DIR)/5_route_unrepaired.spef
+extract_corners $input.odb $::env(RESULTS_DIR)/$input.spef
 set ::design_misses [report_figures before]
 
 # SNAPSHOT
@@ -88,8 +92,9 @@ if {$::design_misses > 0} {
 }
 
 # Paths are timed on extracted parasitics here, so the hold margin only has to cover the nets that are routed again,
-# as after global route. On R09 the flow's 10 ps took 1250 endpoints into the repair and added 1231 buffers, where
-# 5 ps took 204 and added 185. Setup keeps the flow's margin for the nets that are routed again. (In R10 sign-off's
+# as after global route. With 5 ps here release 1.2 read +4.4 ps at FF in sign-off, so the stage works to 10 ps for
+# the +8 ps aim. (On R09, before the tree's SRAM feeds and the scan order, 10 ps took 1250 endpoints into the repair
+# and added 1231 buffers.) Setup keeps the flow's margin for the nets that are routed again. (In R10 sign-off's
 # setup at SS stood 11.1 ps under this stage's figure, +2.4 against +13.5 ps; the cause was the flow's SDC, which left
 # the SRAM clock pins without setup uncertainty, and is mended there.)
 # With the clock tree frozen (the ECO), every register is a frozen clock sink, and the repair cannot put a hold buffer

@@ -17,8 +17,8 @@ VIEWS_CHECK = python3 $(PROJECT_DIR)/scripts/check_views.py --setup-margin 40 --
 views: views-base views-a1 views-eco views-negative views-derates-negative
 
 # The timing models are written from the final SDC without its set_driving_cell lines. write_timing_model adds the
-# delay of the clock port's driving cell to every arc, and the top drives the block with its own cells. The flow's
-# extra hold uncertainty at the SRAM clock pins is a repair margin, not a constraint, so it is dropped too.
+# delay of the clock port's driving cell to every arc, and the top drives the block with its own cells. Any clock
+# uncertainty that the flow's SDC sets on pins is a repair margin, not a constraint, so it is dropped too.
 # Each corner's model is written in a session of its own, with only that corner's libraries loaded. The same session
 # measures what the block's derates take off each input's slack, and scripts/model_derates.py adds that to the
 # model's input checks, which write_timing_model writes without the derates.

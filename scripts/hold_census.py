@@ -1,10 +1,10 @@
 #!/usr/bin/env python3
 """Hold-buffer census of one database: the timing repair's hold buffers counted by the final load of each chain.
 
-A hold buffer is a cell that the timing repair inserted for hold (instance name holdN, inside any module). A chain is a set of hold
-buffers that drive one another, directly or through plain buffers (any other BUF cell). Its loads are the pins that
-its buffers drive outside the chain, found by tracing through plain buffers to the first pin that is not a buffer's
-input. Each load pin falls into one class:
+A hold buffer is a cell that the timing repair inserted for hold (instance name holdN, inside any module), a buffer
+or a delay cell. A chain is a set of hold buffers that drive one another, directly or through plain buffers (any
+other BUF or HB delay cell). Its loads are the pins that its buffers drive outside the chain, found by tracing through
+plain buffers to the first pin that is not a buffer's input. Each load pin falls into one class:
 
   scan_input   SI of a scan flop
   flop_data    D of a flop
@@ -45,7 +45,7 @@ def stop(message):
 
 
 def is_buffer(inst):
-    return inst.getMaster().getName().startswith("BUF")
+    return inst.getMaster().getName().startswith(("BUF", "HB"))
 
 
 def output_net(inst):
@@ -92,7 +92,7 @@ def census(block):
     hold_set = {inst.getName() for inst in holds}
     for inst in holds:
         if not is_buffer(inst):
-            stop(f"hold cell {inst.getName()} is a {inst.getMaster().getName()}, no buffer")
+            stop(f"hold cell {inst.getName()} is a {inst.getMaster().getName()}, neither a buffer nor a delay cell")
 
     # Chains: connected groups of hold buffers, joined where one drives another.
     parent = {name: name for name in hold_set}
