@@ -193,3 +193,60 @@ The repair reached +25.5 ps of setup and +10.0 ps of hold on its estimates, and 
      - 4,892
 
 Power splits into 36.23 mW internal, 4.58 mW switching and 1.47 mW leakage for the cells, with 7.57 mW in the clock, 4.53 mW sequential, 2.59 mW combinational and 65.59 mW in the macros. The worst setup path at SS runs from tag macro T0's read data to ``u_engine/u_fetch_table/in_use[7]``, the lookup loop, as in release 1.2. The worst hold paths at FF and SS end on scan inputs (``u_engine/u_input/held_request[86]/SI`` from ``u_engine/u_fill_in/record[34]``, and ``g_queue[38].tail_held[6]/SI`` from ``free[20]``).
+
+R21c to the final database
+--------------------------
+
+R21c ran on from global route through detailed routing, the repair stage and the final stage, and then through a second repair round from the first round's routed database (the stage's script at ``6ee82fa``, run by hand on R21c's build), and the final stage again. Its repair stage read::
+
+    [INFO FLW-0821] before, slow: setup 4.0 ps at 0 endpoints, hold 17.6 ps at 0, slew 1, capacitance 0, fanout 0
+    [INFO FLW-0821] before, fast: setup 230.7 ps at 0 endpoints, hold -2.7 ps at 5, slew 0, capacitance 0, fanout 0
+    [INFO RSZ-0032] Inserted 141 hold buffers.
+    [INFO FLW-0822] 188 cells new or resized, 175 added.
+    [INFO FLW-0821] after, slow: setup 18.7 ps at 0 endpoints, hold 18.2 ps at 0, slew 0, capacitance 0, fanout 0
+    [INFO FLW-0821] after, fast: setup 243.0 ps at 0 endpoints, hold 3.8 ps at 0, slew 0, capacitance 0, fanout 0
+
+and the second round::
+
+    [INFO RSZ-0094] Found 3 endpoints with setup violations.
+    [INFO RSZ-0046] Found 19 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 14 hold buffers.
+    [INFO FLW-0822] 16 cells new or resized, 14 added.
+    [INFO FLW-0821] after, slow: setup 24.3 ps at 0 endpoints, hold 17.8 ps at 0, slew 0, capacitance 0, fanout 0
+    [INFO FLW-0821] after, fast: setup 243.2 ps at 0 endpoints, hold 6.6 ps at 0, slew 0, capacitance 0, fanout 0
+
+With the SRAM padding gone, the SRAM inputs' loss to extraction was small: before the repair, 5 endpoints were under 0 ps of hold at FF, the worst at -2.7 ps. Each round's repair reaches its margins on estimated parasitics for the nets that it changes, and loses part of them once those nets are routed: 7.4 ps of setup and 6.2 ps of hold in the first round (from +26.1 and +10.0 ps), 1.8 and 3.4 ps in the second. The two rounds leave +24.3 ps of setup at SS and +6.6 ps of hold at FF in the flow's figures, short of the 25 ps and 8 ps aims, so the release needs more: a third round, or repair margins that allow for the routing of the repaired nets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2
+     - R21c, one round
+     - R21c, two rounds
+   * - Hold buffers in the final database (census)
+     - 
+     - 3,906
+     - 3,920
+   * - on scan inputs, flop ``D``, SRAM inputs, logic, mixed
+     - 
+     - 622, 1,098, 446, 1,573, 167
+     - 624, 1,098, 446, 1,585, 167
+   * - Signal wire (``scripts/probe_scan_wire.py``)
+     - 505,025 um (rebuild, before repair)
+     - 504,713 um
+     - 504,729 um
+   * - Scan paths' routed wire
+     - 55,122 um
+     - 63,255 um
+     - 63,212 um
+   * - ``clknet_leaf_77_clk_regs`` (spare flops of c21 and c22)
+     - 97.5 um
+     - 86.9 um
+     - 86.9 um
+
+The final database holds 3,920 hold buffers, 32 over the census limit of 3,888, so that target stays open by a narrow margin. The scan inputs' 624 are the part that the stitch still leaves: 445 hand-overs found no hold-safe candidate, most of them between gated and ungated groups.
+
+.. figure:: img/r21c_base.png
+
+   R21c's final database after the second repair round: macros grey, wires by layer, the clock-gap blockage and the ECO strip pink, pins orange.

@@ -330,3 +330,30 @@ Each run that decided something has a record in this folder. Slacks are at the s
      - 0
      - 8,812
      - all nine models written; A0's three and the typical and fast models of A1 and the next floorplan pass their checks; the slow models of A1 and the next floorplan fail on ten ``apb_paddr`` setup arcs (+46.6 ps, margin 40), a listed miss; the model derates probe shows why; 29 min
+   * - R21a
+     - tree step and global route, scan chains in clock order, hand-over by hop length, hold margins 14 and 10 ps
+     - +25.2
+     - 0
+     - 
+     - 0
+     - 
+     - 
+     - tree step: 5,490 hold buffers (7,776 in release 1.2, full count), scan inputs under 12 ps at FF from 4,650 to 524; global-route wire +2.4%; stopped in detailed routing for memory
+   * - R21b
+     - base to sign-off, hand-over judged with the group's walk, hold margins 12 and 10 ps, SRAM pins at 28 ps
+     - +18.4
+     - 0
+     - +8.6
+     - 0
+     - 0
+     - 8,621
+     - SIGNOFF FAIL for ``wimble_ahc`` on clock-pin slew at TT (80.7 ps at a spare flop, limit 60); tree step 4,892 hold buffers; wire +2.08%; power 80.2840 mW against 80.2806; own checks pass but the hold census; A1 and the ECO not routed
+   * - R21c
+     - base to the final database, SRAM pins at the clock's uncertainty, then a second repair round
+     - +24.3
+     - 0
+     - +6.6
+     - 0
+     - 
+     - 
+     - tree step 3,715 hold buffers, final 3,920 (limit 3,888); signal wire 504,729 um; flow's figures after two repair rounds (setup at SS, hold at FF); sign-off below

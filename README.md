@@ -4,7 +4,7 @@ Wimble-AHC is the address-handle cache of one datagram send slice of an 800G sca
 
 ![Routed layout, run R15 (base revision): macros grey, wires on M2 (light blue), M3 (green), M4 (orange), M5 (red), M6 (purple) and M7 (dark blue), the clock-gap blockage and the ECO strip along the west edge pink, pins orange](runs/img/r15_base.png)
 
-**Status: release 1.2, at commit `8da4f7d`, run R20.** One uninterrupted `make signoff` from an empty build folder at that commit (run R20, 14 threads, 3 h 59 min) built the base revision A0 with its spare cells, made revision A1 from A0's routed database by the metal-only fix in `eco/a1/`, made the next floorplan's revision from A1's routed database by the I/O ECO in `eco/`, and ended in SIGNOFF PASS for `wimble_ahc` (28 checks), `wimble_ahc_a1` (29 checks) and `wimble_ahc_eco` (29 checks) in the modes `func` and `shift` at SS, TT and FF, with every own check passing on each (scan shift, X after reset, clock report, SLVT share, floorplan, spares, and the touched-instance and clock spacing reports of the two revisions) and every negative case failing as intended. A0's figures equal release 1.1's (run R16) to the last digit that sign-off writes. `runs/signoff.csv` is R20's. `make -k views` at that commit on R20's build (run R20v) wrote the hand-off views of all three levels: A0's three timing models and the typical and fast models of A1 and of the next floorplan pass the model check at all 1,356 port bits, and its negative case failed as intended, but the slow models of A1 and of the next floorplan fail it on ten `apb_paddr` setup arcs, a listed miss (below). `signoff/pending` is empty.
+**Status: release 1.2, at commit `8da4f7d`, run R20.** One uninterrupted `make signoff` from an empty build folder at that commit (run R20, 14 threads, 3 h 59 min) built the base revision A0 with its spare cells, made revision A1 from A0's routed database by the metal-only fix in `eco/a1/`, made the next floorplan's revision from A1's routed database by the I/O ECO in `eco/`, and ended in SIGNOFF PASS for `wimble_ahc` (28 checks), `wimble_ahc_a1` (29 checks) and `wimble_ahc_eco` (29 checks) in the modes `func` and `shift` at SS, TT and FF, with every own check passing on each (scan shift, X after reset, clock report, SLVT share, floorplan, spares, and the touched-instance and clock spacing reports of the two revisions) and every negative case failing as intended. A0's figures equal release 1.1's (run R16) to the last digit that sign-off writes. `runs/signoff.csv` is R20's. `make -k views` at that commit on R20's build (run R20v) wrote the hand-off views of all three levels: A0's three timing models and the typical and fast models of A1 and of the next floorplan pass the model check at all 1,356 port bits, and its negative case failed as intended, but the slow models of A1 and of the next floorplan fail it on ten `apb_paddr` setup arcs, a listed miss (below). `signoff/pending` lists the three open items of the work towards release 1.3 (next paragraph); release 1.2 had none.
 
 **Towards release 1.3.** Release 1.3 stitches the scan chains again after the clock tree, in clock order, to remove the cause of most of the base's hold buffers and raise its hold margin (*Wimble-AHC plan*, Scan order after the tree), and its timing models carry the block's on-chip-variation derates in their input checks (*Wimble-AHC integration*, Timing models). It is not released: no `make signoff` from an empty build folder has run at a commit with these changes. The trials R21a to R21c (run R21's record) cut the scan inputs under 12 ps of hold at FF after the tree from 4,650 to 515, and the tree step's hold buffers from 7,776 to between 3,715 and 5,490. They also found what stands between the trials and the release:
 
@@ -25,7 +25,7 @@ What stays an estimate or a weakness:
 - The rtl check is not a full proof. It proved 32,194 of 33,178 compare points and left 984 to 64 random runs of 20,000 cycles, which found no difference. Each of the 984 has a wide parity tree in its cone, either the 64-bit check of a tag word as it is read (which feeds the hit, the way choice and the allocation) or the parity written back with a tag word. They are 980 register next states (fetch-table entries, counts and pending flags, miss-buffer lists and heads, the lookup's decision registers and the bucket's first stage) and `wd_in[63]` of the four tag macros. Synthesis orders the inputs of these XOR trees differently from the RTL, and the prover stops at its conflict limit. Keeping the hierarchy and the register names, ABC's area script and a sign-off patience of 16 did not complete it.
 - DRC ran the kit's deck on 89 of the die's 442 windows of 10 um, a fifth drawn by the check, not on the whole die. On A1 those windows covered 46.3 of the patch's 1,154.5 um of wire, near cluster c00 only (R20's record); the rest of the patch was checked by the router's own DRC only.
 - A1's `equiv` takes 40 to 56 minutes (trials R18b and R18c, release run R20), against about 2 minutes for A0's, and its time is the long pole of `make signoff`. Beside the other revision's sign-off in R19 it ran into the time-out that R20 doubled; a machine slower or more loaded than R20's could still run into it.
-- A1's APB fix runs about 70 um from the APB logic to spare cluster c02 and back, on M2 and M3, because the nearer cluster c00 has a tie net on M4. The clusters left complete reach every register within 55.5 um, against the base's 30 um, since A1 uses two of the 25. Those wires lengthen the `apb_paddr` paths, and the slow timing models of A1 and of the next floorplan are 46.6 ps optimistic on `apb_paddr` setup arcs (run R20v), over the 40 ps margin that the integration notes ask of the top, so `make views` fails their model check. The cause: `write_timing_model` sets the SDC's derates aside, so no model carries the block's 5% on-chip-variation derates (a model written with and without them is the same file, R20's probe), and the longer path adds 5% of its length to the optimism. The paths keep about 5 ns of setup slack in flat timing, and the integration notes tell a top that uses those models to time `apb_paddr` flat or with 50 ps of margin.
+- A1's APB fix runs about 70 um from the APB logic to spare cluster c02 and back, on M2 and M3, because the nearer cluster c00 has a tie net on M4. The clusters left complete reach every register within 55.5 um, against the base's 30 um, since A1 uses two of the 25. Those wires lengthen the `apb_paddr` paths, and the slow timing models of A1 and of the next floorplan are 46.6 ps optimistic on `apb_paddr` setup arcs (run R20v), over the 40 ps margin that the integration notes ask of the top, so `make views` fails their model check. The cause: `write_timing_model` sets the SDC's derates aside, so no model carries the block's 5% on-chip-variation derates (a model written with and without them is the same file, R20's probe), and the longer path adds 5% of its length to the optimism. The paths keep about 5 ns of setup slack in flat timing, and the integration notes tell a top that uses those release 1.2 models to time `apb_paddr` flat or with 50 ps of margin. `make views` now adds the derates to every model's input checks, which on release 1.2's base (rebuilt, read before its repair stage) took the slow model's input setup optimism from 36.5 to 0.0 ps; the models of A1 and of the next floorplan have not been written that way yet.
 - The ECO's spacing check leaves out the tapered clock ends at the pins, which the router writes without the rule in the base as well. The same ECO route without the fences was not run, so the spacing that R14's wires kept is not known.
 
 ## Targets and results
