@@ -77,7 +77,7 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs the reference model's tests, the testbench, its coverage and its mutants through `signoff`, A1's bench on the patched copy through `signoff` and its negative case against A0's RTL, the flow through placement, the floorplan check and `signoff run --early` on the placed database. From a fresh clone with an empty HOME, `.ci/run` at `1a6ab2c` took 21 minutes on a 15-core machine, with the bench and placement side by side, while the release run R20 was in its synthesis and placement beside it. `make model` runs the protocol models (outside CI). `make signoff` rebuilds the base revision to GDS, makes revision A1 from it by the metal fix in `eco/a1/`, makes the next floorplan's revision from A1 by the ECO in `eco/`, and runs the whole sign-off of all three with the project's own checks. A1's route, the ECO's routing stages and A1's `signoff` wait on a lock until the base's `signoff` has ended, since a router and sign-off's parallel checks do not fit in memory together. We expect the whole run to take about 3.5 hours on 14 threads, and up to about 4 hours when A1's `equiv` needs its whole time-out: run R19 took 3 h 13 min, and A1's `equiv` alone took 40 to 47 minutes in the trials and beside the other sign-off ran into its time-out at 42 minutes (*Wimble-AHC plan*, Run time and memory). `make views` stops at the first level whose model check fails; `make -k views` goes on to the next level. `make views` writes the hand-off views of the three revisions (GDS, LEF abstract, Liberty for the slow, typical and fast corners, netlist, SPEF and SDC) into `build/views/base`, `build/views/a1` and `build/views/eco`.
+It runs the reference model's tests, the testbench, its coverage and its mutants through `signoff`, A1's bench on the patched copy through `signoff` and its negative case against A0's RTL, the flow through placement, the floorplan check and `signoff run --early` on the placed database. From a fresh clone with an empty HOME, `.ci/run` at `6ee82fa` took 19 min 44 s on a 15-core machine, with the bench and placement side by side, while a trial's sign-off ran beside it. `make model` runs the protocol models (outside CI). `make signoff` rebuilds the base revision to GDS, makes revision A1 from it by the metal fix in `eco/a1/`, makes the next floorplan's revision from A1 by the ECO in `eco/`, and runs the whole sign-off of all three with the project's own checks. A1's route, the ECO's routing stages and A1's `signoff` wait on a lock until the base's `signoff` has ended, since a router and sign-off's parallel checks do not fit in memory together. We expect the whole run to take about 3.5 hours on 14 threads, and up to about 4 hours when A1's `equiv` needs its whole time-out: run R19 took 3 h 13 min, and A1's `equiv` alone took 40 to 47 minutes in the trials and beside the other sign-off ran into its time-out at 42 minutes (*Wimble-AHC plan*, Run time and memory). `make views` stops at the first level whose model check fails; `make -k views` goes on to the next level. `make views` writes the hand-off views of the three revisions (GDS, LEF abstract, Liberty for the slow, typical and fast corners, netlist, SPEF and SDC) into `build/views/base`, `build/views/a1` and `build/views/eco`.
 
 The timing models leave out what one Liberty view cannot hold: each arc keeps one value, from the max analysis, so early delays and input hold checks are optimistic against the block's own min analysis, and the SRAM views under them are typical only. `make views` measures the optimism of every model against flat timing at every port bit (`scripts/check_views.py`). A top that times the block with the models adds 40 ps of setup and 25 ps of hold margin at the block's ports and times the two resets flat, or times the whole block flat from its netlist and SPEF; the figures are in the integration notes (*Wimble-AHC integration*, Timing models).
 
