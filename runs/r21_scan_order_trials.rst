@@ -247,6 +247,64 @@ With the SRAM padding gone, the SRAM inputs' loss to extraction was small: befor
 
 The final database holds 3,920 hold buffers, 32 over the census limit of 3,888, so that target stays open by a narrow margin. The scan inputs' 624 are the part that the stitch still leaves: 445 hand-overs found no hold-safe candidate, most of them between gated and ungated groups.
 
+Sign-off of ``wimble_ahc`` on R21c's final database (``signoff run`` without ``--record``, -j 8) passed 28 checks and failed only ``record``, whose figures file is R20's: ``cell_area_um2`` read 8,519.1 against the recorded 8,812, outside the 2% it allows. The clock-pin slew check passed (52.6 ps at TT), since the spare leaf's wire came out at 86.9 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sign-off figure
+     - Release 1.2 (R20)
+     - R21b
+     - R21c, two rounds
+     - Target of release 1.3
+   * - Setup at SS (``func``)
+     - +26.2 ps
+     - +18.4 ps
+     - +24.3 ps
+     - at least +25 ps
+   * - Hold at FF
+     - +4.4 ps
+     - +8.6 ps
+     - +6.6 ps
+     - at least +8 ps
+   * - Hold at SS, TT
+     - +8.2, +10.8 ps
+     - +17.6, +14.6 ps
+     - +17.8, +14.9 ps
+     - not below R20's
+   * - ``cell_area_um2``
+     - 8,812.04
+     - 8,620.95
+     - 8,519.14
+     - below R20's
+   * - Placed cells
+     - 61,909
+     - 59,202
+     - 57,871
+     - 
+   * - ``power_mw``
+     - 80.2806
+     - 80.2840
+     - 80.1438
+     - below R20's
+   * - ``wire_length_um``
+     - 504,440
+     - 514,917
+     - 504,163
+     - at most 514,529
+   * - Clock-pin slew at TT
+     - 53.5 ps
+     - 80.7 ps
+     - 52.6 ps
+     - at most 60 ps
+   * - Hold buffers, final database
+     - 
+     - 
+     - 3,920
+     - at most 3,888
+
+R21c's power splits into 36.13 mW internal, 4.54 mW switching and 1.47 mW leakage, with 7.57 mW in the clock, 4.53 mW sequential, 2.46 mW combinational and 65.59 mW in the macros. Its worst setup path at SS runs from tag macro T0's read data to the enable of a fetch-table entry's clock gate, and its worst hold path at FF from ``u_engine/u_fill_in/record[108]`` to data macro D0's ``wd_in[108]``, the SRAM write data that the padding used to cover. R21c therefore misses three targets narrowly: setup at SS by 0.7 ps, hold at FF by 1.4 ps and the hold-buffer count by 32, while area, power, wire and the clock meet theirs.
+
 .. figure:: img/r21c_base.png
 
    R21c's final database after the second repair round: macros grey, wires by layer, the clock-gap blockage and the ECO strip pink, pins orange.

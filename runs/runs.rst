@@ -354,6 +354,6 @@ Each run that decided something has a record in this folder. Slacks are at the s
      - 0
      - +6.6
      - 0
-     - 
-     - 
-     - tree step 3,715 hold buffers, final 3,920 (limit 3,888); signal wire 504,729 um; flow's figures after two repair rounds (setup at SS, hold at FF); sign-off below
+     - 0
+     - 8,519
+     - base sign-off: 28 checks pass, ``record`` fails on R20's figures file (area 3.3% lower); tree step 3,715 hold buffers, final 3,920 (limit 3,888); wire 504,163 um; power 80.1438 mW; misses setup at SS by 0.7 ps and hold at FF by 1.4 ps (an SRAM input); A1 and the ECO not run

@@ -6,12 +6,13 @@ Wimble-AHC is the address-handle cache of one datagram send slice of an 800G sca
 
 **Status: release 1.2, at commit `8da4f7d`, run R20.** One uninterrupted `make signoff` from an empty build folder at that commit (run R20, 14 threads, 3 h 59 min) built the base revision A0 with its spare cells, made revision A1 from A0's routed database by the metal-only fix in `eco/a1/`, made the next floorplan's revision from A1's routed database by the I/O ECO in `eco/`, and ended in SIGNOFF PASS for `wimble_ahc` (28 checks), `wimble_ahc_a1` (29 checks) and `wimble_ahc_eco` (29 checks) in the modes `func` and `shift` at SS, TT and FF, with every own check passing on each (scan shift, X after reset, clock report, SLVT share, floorplan, spares, and the touched-instance and clock spacing reports of the two revisions) and every negative case failing as intended. A0's figures equal release 1.1's (run R16) to the last digit that sign-off writes. `runs/signoff.csv` is R20's. `make -k views` at that commit on R20's build (run R20v) wrote the hand-off views of all three levels: A0's three timing models and the typical and fast models of A1 and of the next floorplan pass the model check at all 1,356 port bits, and its negative case failed as intended, but the slow models of A1 and of the next floorplan fail it on ten `apb_paddr` setup arcs, a listed miss (below). `signoff/pending` lists the three open items of the work towards release 1.3 (next paragraph); release 1.2 had none.
 
-**Towards release 1.3.** Release 1.3 stitches the scan chains again after the clock tree, in clock order, to remove the cause of most of the base's hold buffers and raise its hold margin (*Wimble-AHC plan*, Scan order after the tree), and its timing models carry the block's on-chip-variation derates in their input checks (*Wimble-AHC integration*, Timing models). It is not released: no `make signoff` from an empty build folder has run at a commit with these changes. The trials R21a to R21c (run R21's record) cut the scan inputs under 12 ps of hold at FF after the tree from 4,650 to 515, and the tree step's hold buffers from 7,776 to between 3,715 and 5,490. They also found what stands between the trials and the release:
+**Towards release 1.3.** Release 1.3 stitches the scan chains again after the clock tree, in clock order, to remove the cause of most of the base's hold buffers and raise its hold margin (*Wimble-AHC plan*, Scan order after the tree). Its timing models carry the block's on-chip-variation derates in their input checks (*Wimble-AHC integration*, Timing models). It is not released: no `make signoff` from an empty build folder has run at a commit with these changes. The trials R21a to R21c (run R21's record) cut the scan inputs under 12 ps of hold at FF after the tree from 4,650 to 515. The latest, R21c, took the SRAM clock pins' extra hold uncertainty out of the repairs and ran the repair stage twice. Its base passed every check of sign-off but the comparison with R20's figures file, with cell area 3.3% lower (8,519.1 um2), power 80.1438 mW against 80.2806, wire 504,163 um against 504,440 and hold at SS and TT well above R20's. It still misses three of the release's targets:
 
-- The hold-buffer census counts 7,776 hold buffers in release 1.2's tree step, not the 4,809 of its top level, and half of that, 3,888, is the limit of the own check `check-hold-census`. The buffers that do not serve scan inputs alone number 4,325 at R21b's margins, so the limit is reached only with the SRAM clock pins' extra hold uncertainty taken out of the repairs (R21c: 3,715 after the tree, 3,906 in the final database after one repair round).
-- The repair stage loses about 7 ps of setup once its own changes are routed and extracted (+18.4 and +18.7 ps at SS after one round in R21b and R21c, against the 25 ps aim), and left hold at FF at +3.8 ps in R21c. The stage now runs a second round.
-- R21b's sign-off failed its clock-pin slew check at TT on a leaf of spare flops only (80.7 ps at `spare_c22_SDFH_1/CLK`, limit 60 ps), whose wire the router made 30% longer than in release 1.2.
-- The scan order lengthens the chains' flop-to-flop distance from 16.1 to 25.2 mm. With release 1.2's SRAM padding, the base's wire stood 2.08% above release 1.2's (R21b), over the 2% allowed; without it, 0.05% above (R21c).
+- setup at SS +24.3 ps against +25 ps, and hold at FF +6.6 ps against +8 ps, at data macro D0's write data. Each repair round loses part of its margins once the nets that it changed are routed and extracted (7.4 ps of setup in the first round, 1.8 ps in the second);
+- 3,920 hold buffers in the final database against 3,888, half of the 7,776 that the census counts in release 1.2's tree step (the top level alone holds 4,809 of them);
+- A1 and the next floorplan have not been made on the new base past A1's patch.
+
+R21b, with release 1.2's SRAM padding, also failed sign-off's clock-pin slew check at TT on a leaf of spare flops only (80.7 ps, limit 60 ps), whose wire the router made 30% longer, and its wire stood 2.08% above release 1.2's.
 
 Revision A1 is the specification's change to `CNT_EXCEED` and `ID` (*Wimble-AHC interface*, Function revisions), made on A0's routed database by rewiring 13 spare cells in metal only, as level `wimble_ahc_a1`, and carried into the next floorplan, whose ECO starts from A1 (*Wimble-AHC plan*, Revision A1). In R20 it rerouted 25 nets (sign-off's goal: at most 25), changed no cell and only the masks of M1, M2, M3, V1 and V2, and kept at least +259.5 ps of setup at SS and +35.3 ps of hold at FF on every path through the patch. `make a1` builds it in about 12 minutes on 14 threads (R20, without the wait on the router lock). The A1 RTL, bench and model change is the patch `eco/a1/source.patch`, which make applies to a copy under `build/a1/source`, so `rtl/`, `tb/`, `design.json` and the base's flow are unchanged and rebuild A0 exactly. An earlier release run, R19 at `ee25e14`, failed A1's `equiv` on sign-off's time-out under the load of the other revision's sign-off; both revisions' sign-offs now run at twice the time-out (`patience` 8), and in R20 A1's proof passed after 56 minutes.
 
