@@ -305,6 +305,13 @@ Sign-off of ``wimble_ahc`` on R21c's final database (``signoff run`` without ``-
 
 R21c's power splits into 36.13 mW internal, 4.54 mW switching and 1.47 mW leakage, with 7.57 mW in the clock, 4.53 mW sequential, 2.46 mW combinational and 65.59 mW in the macros. Its worst setup path at SS runs from tag macro T0's read data to the enable of a fetch-table entry's clock gate, and its worst hold path at FF from ``u_engine/u_fill_in/record[108]`` to data macro D0's ``wd_in[108]``, the SRAM write data that the padding used to cover. R21c therefore misses three targets narrowly: setup at SS by 0.7 ps, hold at FF by 1.4 ps and the hold-buffer count by 32, while area, power, wire and the clock meet theirs.
 
+A third round on R21c's build, run by hand after its sign-off (no final stage or sign-off after it), resized one cell and added one hold buffer, and read::
+
+    [INFO FLW-0821] after, slow: setup 26.1 ps at 0 endpoints, hold 18.2 ps at 0, slew 0, capacitance 0, fanout 0
+    [INFO FLW-0821] after, fast: setup 242.8 ps at 0 endpoints, hold 6.2 ps at 0, slew 0, capacitance 0, fanout 0
+
+Setup converges over the rounds (+18.7, +24.3, +26.1 ps), and R21c's flow figures after the second round equalled sign-off's to 0.1 ps. Hold at FF does not: the repair reported +10.0 ps on its estimates each time and read +3.8, +6.6 and +6.2 ps once routed and extracted, the last two at data macro D0's write data. That is R09's loss on the SRAM write-data nets again, now on the nets that the repair itself changes, so the SRAM inputs need a margin of their own in the repair stage, much smaller than the 20 to 25 ps that used to pad them from the tree step on.
+
 .. figure:: img/r21c_base.png
 
    R21c's final database after the second repair round: macros grey, wires by layer, the clock-gap blockage and the ECO strip pink, pins orange.

@@ -8,7 +8,7 @@ Wimble-AHC is the address-handle cache of one datagram send slice of an 800G sca
 
 **Towards release 1.3.** Release 1.3 stitches the scan chains again after the clock tree, in clock order, to remove the cause of most of the base's hold buffers and raise its hold margin (*Wimble-AHC plan*, Scan order after the tree). Its timing models carry the block's on-chip-variation derates in their input checks (*Wimble-AHC integration*, Timing models). It is not released: no `make signoff` from an empty build folder has run at a commit with these changes. The trials R21a to R21c (run R21's record) cut the scan inputs under 12 ps of hold at FF after the tree from 4,650 to 515. The latest, R21c, took the SRAM clock pins' extra hold uncertainty out of the repairs and ran the repair stage twice. Its base passed every check of sign-off but the comparison with R20's figures file, with cell area 3.3% lower (8,519.1 um2), power 80.1438 mW against 80.2806, wire 504,163 um against 504,440 and hold at SS and TT well above R20's. It still misses three of the release's targets:
 
-- setup at SS +24.3 ps against +25 ps, and hold at FF +6.6 ps against +8 ps, at data macro D0's write data. Each repair round loses part of its margins once the nets that it changed are routed and extracted (7.4 ps of setup in the first round, 1.8 ps in the second);
+- setup at SS +24.3 ps against +25 ps, and hold at FF +6.6 ps against +8 ps, at data macro D0's write data. Each repair round loses part of its margins once the nets that it changed are routed and extracted (7.4 ps of setup in the first round, 1.8 ps in the second). A third round, run on R21c's build without sign-off after it, took setup to +26.1 ps but left hold at FF at +6.2 ps on the SRAM write data, which needs a repair margin of its own;
 - 3,920 hold buffers in the final database against 3,888, half of the 7,776 that the census counts in release 1.2's tree step (the top level alone holds 4,809 of them);
 - A1 and the next floorplan have not been made on the new base past A1's patch.
 
