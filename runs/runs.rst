@@ -357,3 +357,12 @@ Each run that decided something has a record in this folder. Slacks are at the s
      - 0
      - 8,519
      - base sign-off: 28 checks pass, ``record`` fails on R20's figures file (area 3.3% lower); tree step 3,715 hold buffers, final 3,920 (limit 3,888); wire 504,163 um; power 80.1438 mW; misses setup at SS by 0.7 ps and hold at FF by 1.4 ps (an SRAM input); A1 and the ECO not run
+   * - R22
+     - RTL four-state simulation after reset, base and A1
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - "X after reset" run 2,000 core cycles past ``rst_n``: ``req_ready`` and ``fill_ready`` rise at 921 cycles, no unknown control output, pass on both; a window of 500 cycles fails the new end condition

@@ -11,6 +11,9 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 from scan_shift_sim import CannotRun, write_models  # noqa: E402
 
 CONTROL_OUTPUTS = ["req_ready", "hdr_valid", "fetch_valid", "fill_ready", "apb_pready", "apb_pslverr"]
+# The block has left reset when these have risen: after a core reset they rise once the sweep of the tags and the
+# push of CTRL, TICK and the profiles are done (Wimble-AHC interface, Reset), about 920 core cycles after rst_n.
+READY_OUTPUTS = ["req_ready", "fill_ready"]
 CLOCKS = {"clk": ("rst_n", 1250), "apb_pclk": ("apb_presetn", 10000)}  # clock: reset, period in ps
 RESET_CYCLES = 20
 SETTLE_CYCLES = 8
@@ -36,9 +39,9 @@ def top_ports(files, top):
     raise CannotRun(f"module {top} not found in {', '.join(files)}")
 
 
-def write_testbench(top, ports, outputs, cycles, path):
+def write_testbench(top, ports, outputs, ready, cycles, path):
     names = {name for _, _, name in ports}
-    for name in outputs + [reset for reset, _ in CLOCKS.values()] + list(CLOCKS):
+    for name in outputs + ready + [reset for reset, _ in CLOCKS.values()] + list(CLOCKS):
         if name not in names:
             raise CannotRun(f"{top} has no port {name}")
     core_period = CLOCKS["clk"][1]
@@ -57,6 +60,11 @@ def write_testbench(top, ports, outputs, cycles, path):
     lines.append(f"  {top} dut ({', '.join(f'.{name}({name})' for _, _, name in ports)});")
     lines.append("  integer errors = 0;")
     lines.append("  reg checking = 1'b0;")
+    lines.append("  time released = 0;")
+    # First time at which each ready output is sampled 1 after rst_n is released (0: never)
+    for name in ready:
+        lines.append(f"  time {name}_rise = 0;")
+        lines.append(f"  always @(negedge clk) if (released != 0 && {name}_rise == 0 && {name} === 1'b1) {name}_rise = $time;")
 
     for clock, (reset, period) in CLOCKS.items():
         lines.append(f"  always #{period // 2} {clock} = ~{clock};")
@@ -75,9 +83,13 @@ def write_testbench(top, ports, outputs, cycles, path):
     lines.append("    checking = 1'b1;")
     lines.append(f"    #{(RESET_CYCLES - SETTLE_CYCLES) * apb_period};")
     lines.append("    rst_n = 1'b1;")
+    lines.append("    released = $time;")
     lines.append(f"    #{apb_period};")
     lines.append("    apb_presetn = 1'b1;")
     lines.append(f"    #{cycles * core_period};")
+    for name in ready:
+        lines.append(f"    $display(\"READY {name} %b %0d %0d\", {name}, {name}_rise != 0, "
+                     f"{name}_rise == 0 ? 0 : ({name}_rise - released) / {core_period});")
     lines.append("    $display(\"X CHECK DONE %0d\", errors);")
     lines.append("    $finish;")
     lines.append("  end")
@@ -92,7 +104,10 @@ def main():
     parser.add_argument("--rtl-dir", help="read the design's files from this folder instead of their own")
     parser.add_argument("--models", default="tb/models/*.sv", help="macro models (glob)")
     parser.add_argument("--outputs", nargs="+", default=CONTROL_OUTPUTS)
-    parser.add_argument("--cycles", type=int, default=500, help="core cycles checked after reset")
+    parser.add_argument("--ready", nargs="+", default=READY_OUTPUTS,
+                        help="outputs that must have risen and be 1 at the end, once the block has left reset")
+    parser.add_argument("--cycles", type=int, default=2000,
+                        help="core cycles checked after rst_n is released; must reach past the rise of ready")
     parser.add_argument("--work", default="build/scan/x_after_reset")
     parser.add_argument("--timeout", type=int, default=600)
     args = parser.parse_args()
@@ -120,7 +135,7 @@ def main():
         if kit_cells:
             write_models(kit_cells, set(), [], work / "cells.v")
             models.append(str(work / "cells.v"))
-        write_testbench(top, ports, args.outputs, args.cycles, work / "x_after_reset_tb.sv")
+        write_testbench(top, ports, args.outputs, args.ready, args.cycles, work / "x_after_reset_tb.sv")
 
         includes = [f"-I{directory}" for directory in design.get("inc") or []]
         command = ["iverilog", "-g2012", "-o", str(work / "x_after_reset.vvp"), "-s", "x_after_reset_tb", *includes,
@@ -145,20 +160,42 @@ def main():
         return 2
 
     done = [line for line in run.stdout.splitlines() if line.startswith("X CHECK DONE")]
+    ready = {}
     for line in run.stdout.splitlines():
-        if not line.startswith("X CHECK DONE") and "$finish called" not in line:
+        if line.startswith("READY "):
+            fields = line.split()
+            if len(fields) != 5 or fields[3] not in ("0", "1") or not fields[4].isdigit():
+                print(f"X AFTER RESET CANNOT RUN: unparsed line: {line}")
+                return 2
+            ready[fields[1]] = (fields[2], int(fields[4]) if fields[3] == "1" else None)
+        elif not line.startswith("X CHECK DONE") and "$finish called" not in line:
             print(line)
     if not done:
         print("X AFTER RESET CANNOT RUN: simulation did not finish")
         return 2
+    missing = [name for name in args.ready if name not in ready]
+    if missing:
+        print(f"X AFTER RESET CANNOT RUN: no end value reported for {', '.join(missing)}")
+        return 2
     errors = int(done[0].split()[-1])
-    print(f"checked {', '.join(args.outputs)} from {SETTLE_CYCLES} APB cycles into reset to {args.cycles} core cycles after it")
+    print(f"checked {', '.join(args.outputs)} from {SETTLE_CYCLES} APB cycles into reset to {args.cycles} core cycles "
+          f"after rst_n")
+    not_ready = 0
+    for name in args.ready:
+        value, rise = ready[name]
+        risen = f"first 1 at {rise} core cycles after rst_n" if rise is not None else "never 1 after rst_n"
+        print(f"{name} is {value} at the end ({risen})")
+        if value != "1":
+            not_ready += 1
     if errors:
         print(f"X AFTER RESET FAIL: {errors} unknown samples")
+    if not_ready:
+        print(f"X AFTER RESET FAIL: {not_ready} of {', '.join(args.ready)} not 1 at the end: "
+              f"the block has not left reset within the window")
+    if errors or not_ready:
         return 1
     print("X AFTER RESET PASS")
     return 0
-
 
 if __name__ == "__main__":
     sys.exit(main())

@@ -10,12 +10,12 @@ FLOW_VARS ?= build/flow/objects/asap7/wimble_ahc/base/vars.sh
 OPENROAD_CHECK = openroad -exit -no_init -threads 4
 
 .PHONY: negative scan-shift-negative x-after-reset-negative clock-report-negative vt-share-negative spares-negative \
-        a1-bench-negative hold-census-negative
+        a1-bench-negative hold-census-negative x-after-reset-window-negative
 
 # Each target passes only when its check reports a mismatch (exit status 1).
 # A check that cannot run exits with 2, which fails the target too.
 negative: scan-shift-negative x-after-reset-negative clock-report-negative vt-share-negative spares-negative \
-          a1-bench-negative hold-census-negative
+          a1-bench-negative hold-census-negative x-after-reset-window-negative
 
 # SCAN SHIFT: two neighbours of chain 0 swapped in the chain file
 scan-shift-negative:
@@ -37,6 +37,15 @@ x-after-reset-negative:
 	python3 scripts/x_after_reset_sim.py --rtl-dir $(NEGATIVE_DIR)/rtl --work $(NEGATIVE_DIR)/x_after_reset \
 	  > $(NEGATIVE_DIR)/x_after_reset.log; status=$$?; cat $(NEGATIVE_DIR)/x_after_reset.log; \
 	  test $$status -eq 1 && grep -q '^req_ready is x' $(NEGATIVE_DIR)/x_after_reset.log
+
+# X AFTER RESET: a window of 500 core cycles, which ends before req_ready and fill_ready rise (921 cycles after rst_n)
+x-after-reset-window-negative:
+	mkdir -p $(NEGATIVE_DIR)
+	rm -f $(NEGATIVE_DIR)/x_after_reset_window.log
+	python3 scripts/x_after_reset_sim.py --cycles 500 --work $(NEGATIVE_DIR)/x_after_reset_window \
+	  > $(NEGATIVE_DIR)/x_after_reset_window.log; status=$$?; cat $(NEGATIVE_DIR)/x_after_reset_window.log; \
+	  test $$status -eq 1 && grep -q '^req_ready is 0 at the end' $(NEGATIVE_DIR)/x_after_reset_window.log && \
+	  grep -q '^fill_ready is 0 at the end' $(NEGATIVE_DIR)/x_after_reset_window.log
 
 # CLOCK REPORT: twenty buffers between the clk port and the tree
 # FLOW_VARS is written by the flow's "vars" target and gives the corner libraries.

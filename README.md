@@ -4,7 +4,7 @@ Wimble-AHC is the address-handle cache of one datagram send slice of an 800G sca
 
 ![Routed layout, run R15 (base revision): macros grey, wires on M2 (light blue), M3 (green), M4 (orange), M5 (red), M6 (purple) and M7 (dark blue), the clock-gap blockage and the ECO strip along the west edge pink, pins orange](runs/img/r15_base.png)
 
-**Status: release 1.2, at commit `8da4f7d`, run R20.** One uninterrupted `make signoff` from an empty build folder at that commit (run R20, 14 threads, 3 h 59 min) built the base revision A0 with its spare cells, made revision A1 from A0's routed database by the metal-only fix in `eco/a1/`, made the next floorplan's revision from A1's routed database by the I/O ECO in `eco/`, and ended in SIGNOFF PASS for `wimble_ahc` (28 checks), `wimble_ahc_a1` (29 checks) and `wimble_ahc_eco` (29 checks) in the modes `func` and `shift` at SS, TT and FF, with every own check passing on each (scan shift, X after reset, clock report, SLVT share, floorplan, spares, and the touched-instance and clock spacing reports of the two revisions) and every negative case failing as intended. A0's figures equal release 1.1's (run R16) to the last digit that sign-off writes. `runs/signoff.csv` is R20's. `make -k views` at that commit on R20's build (run R20v) wrote the hand-off views of all three levels: A0's three timing models and the typical and fast models of A1 and of the next floorplan pass the model check at all 1,356 port bits, and its negative case failed as intended, but the slow models of A1 and of the next floorplan fail it on ten `apb_paddr` setup arcs, a listed miss (below). `signoff/pending` lists the three open items of the work towards release 1.3 (next paragraph); release 1.2 had none.
+**Status: release 1.2, at commit `8da4f7d`, run R20.** One uninterrupted `make signoff` from an empty build folder at that commit (run R20, 14 threads, 3 h 59 min) built the base revision A0 with its spare cells, made revision A1 from A0's routed database by the metal-only fix in `eco/a1/`, made the next floorplan's revision from A1's routed database by the I/O ECO in `eco/`, and ended in SIGNOFF PASS for `wimble_ahc` (28 checks), `wimble_ahc_a1` (29 checks) and `wimble_ahc_eco` (29 checks) in the modes `func` and `shift` at SS, TT and FF, with every own check passing on each (scan shift, X after reset, clock report, SLVT share, floorplan, spares, and the touched-instance and clock spacing reports of the two revisions) and every negative case failing as intended. R20's X after reset ended 500 core cycles after the core reset, before the block leaves reset; the check now runs past the rise of ready and passes on the same RTL of A0 and A1 (run R22, below). A0's figures equal release 1.1's (run R16) to the last digit that sign-off writes. `runs/signoff.csv` is R20's. `make -k views` at that commit on R20's build (run R20v) wrote the hand-off views of all three levels: A0's three timing models and the typical and fast models of A1 and of the next floorplan pass the model check at all 1,356 port bits, and its negative case failed as intended, but the slow models of A1 and of the next floorplan fail it on ten `apb_paddr` setup arcs, a listed miss (below). `signoff/pending` lists the three open items of the work towards release 1.3 (next paragraph); release 1.2 had none.
 
 **Towards release 1.3.** Release 1.3 stitches the scan chains again after the clock tree, in clock order, to remove the cause of most of the base's hold buffers and raise its hold margin (*Wimble-AHC plan*, Scan order after the tree). Its timing models carry the block's on-chip-variation derates in their input checks (*Wimble-AHC integration*, Timing models). It is not released: no `make signoff` from an empty build folder has run at a commit with these changes. The trials R21a to R21c (run R21's record) cut the scan inputs under 12 ps of hold at FF after the tree from 4,650 to 515. The latest, R21c, took the SRAM clock pins' extra hold uncertainty out of the repairs and ran the repair stage twice. Its base passed every check of sign-off but the comparison with R20's figures file, with cell area 3.3% lower (8,519.1 um2), power 80.1438 mW against 80.2806, wire 504,163 um against 504,440 and hold at SS and TT well above R20's. It still misses three of the release's targets:
 
@@ -53,6 +53,8 @@ Figures are from the runs named, each recorded under `runs/`. The SRAM views are
 | Late I/O change (ECO) | the next floorplan made from A1 and signed off, at most 3% of instances touched, no clock cell touched, no clock net rerouted | SIGNOFF PASS for `wimble_ahc_eco` (setup +26.2 ps at SS, hold +4.5 ps at FF, 625/680 ps budgets applied; setup at FF 1.9 ps above release 1.1's second revision, explained in R20's record); 274 port buffers added (0.44% of 61,909), no cell of A1 moved or resized; 0 of 1,557 clock-tree cells and 0 of 1,559 clock nets changed (own touched-instance report); ECO wires at least 0.054 um from clock wires under the rule on M2 and M3 (rule 0.036) and 0.072 um on M4 and M5 (rule 0.048) (own spacing check) | R20 |
 
 The bench passes all twelve runs on the RTL through `signoff`, with mutants caught 27 of 30 over all modules and 20 of 20 in control logic, and 99.2% of lines and 98.6% of branches covered (run R10; the same figures in R14's sign-off). Two survivors change only the order in which waiting fetch requests leave, which the interface note leaves free. The third leaves two ways of each set without a scrub refresh, which shows only after a stamp wrap of 2^23 ticks; the long run `make bench-long` catches it in about 14 minutes, outside sign-off's time. `signoff run --early` on the placed database of R05 passes its sdc, constrained, exceptions and tap checks (45,386 timed endpoints, 18 exceptions).
+
+The own check X after reset (`make check-x-after-reset`, and `make a1-x-after-reset` on the A1 RTL) is a four-state RTL simulation in Icarus from every flop and memory unknown. It holds both resets, releases `rst_n` and one APB cycle later `apb_presetn`, and runs 2,000 core cycles past the release of `rst_n`. It fails on any unknown sample of `req_ready`, `hdr_valid`, `fetch_valid`, `fill_ready`, `apb_pready` and `apb_pslverr` from eight APB cycles into reset to its end, and unless `req_ready` and `fill_ready` are 1 at its end, so it covers the sweep of the tags, the push of the registers and the rise of ready. It drives no requests, fills or APB accesses, and as an RTL simulation it can hide an unknown that a gate-level four-state simulation would show. At the commit that added the end condition (run R22), ready rose 921 core cycles after `rst_n` on the RTL of A0 and of A1, no control output was unknown, and both passed; the negative case, a window of 500 cycles, failed as intended.
 
 The RTL, the testbench and `design.json` are frozen at commit `24b9b51`. Since then an RTL change needs a reason from a report, a review finding or a failing test, named in the run record that makes it.
 
