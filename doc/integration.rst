@@ -164,7 +164,7 @@ The two clocks need no phase relation. Every signal between them passes a synchr
 - Each reset passes a reset synchronizer in its own domain, and each may be asserted alone while the other domain runs. The *Wimble-AHC interface* (Reset) gives what each reset does at the ports.
 - Core resets of one slice must be at least the DMA engine's longest fill latency apart. Fills carry a one-bit generation, and two core resets within one fill round trip bring it back to its earlier value, so a fill of a fetch sent before the first reset could be taken as the answer to a new fetch.
 - The DMA engine is not reset with the block. Fetches in flight at a core reset stay with it, and their fills are dropped by the generation check and counted in ``CNT_FILL_DROP``.
-- The generation flop has no reset and powers up at 0 or 1. A four-state simulation of the chip must give it a power-up value, or the first fill check turns ``fill_ready`` unknown.
+- The generation flop has no reset and powers up at 0 or 1, and either is correct. A four-state simulation of the chip must give power-up values to it (``u_engine.u_fetch_out.generation`` in the RTL), to the flop that finds the first cycle of a core reset (``u_engine.u_fetch_out.reset_before``) and to the three flops of the core reset synchronizer (``u_core_reset``), or else deposit a value on the generation flop once the first core reset has acted. Its toggle condition reads the core reset synchronizer, which also starts unknown, so until then a gate-level simulation turns any value of the generation unknown, and the first fill check turns ``fill_ready`` unknown.
 
 Port budgets
 ------------

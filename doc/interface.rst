@@ -342,7 +342,7 @@ Every bit of ``hdr_data`` is defined. Reserved bits are zero. Header fields are 
      - ``flow_label``
    * - 239:224
      - Payload length
-     - ``length`` + 32
+     - ``length`` + 32, modulo 2^16
    * - 247:240
      - Next header
      - 17
@@ -366,7 +366,7 @@ Every bit of ``hdr_data`` is defined. Reserved bits are zero. Header fields are 
      - 4791
    * - 447:432
      - UDP length
-     - ``length`` + 32
+     - ``length`` + 32, modulo 2^16
    * - 463:448
      - UDP checksum
      - 0
@@ -415,7 +415,7 @@ The payload length counts the UDP header (8), BTH (12), DETH (8), the message an
 Rate policing
 -------------
 
-Each cached handle has a token bucket of 16-bit ``tokens``, a 23-bit ``stamp`` and its ``profile``. Profile ``p`` has a rate of ``RATE[p]`` tokens a tick and a burst of ``BURST[p]`` tokens. The tick counter ``now`` is 23 bits wide. It holds 0 until the core has reloaded its copy of ``TICK`` after a core reset, then advances every ``TICK + 1`` cycles of ``clk``.
+Each cached handle has a token bucket of 16-bit ``tokens``, a 23-bit ``stamp`` and its ``profile``. Profile ``p`` has a rate of ``RATE[p]`` tokens a tick and a burst of ``BURST[p]`` tokens. The tick counter ``now`` is 23 bits wide. It holds 0 until the core has reloaded its copy of ``TICK`` after a core reset, then advances every ``TICK + 1`` cycles of ``clk``. A new ``TICK`` applies to the running interval, and ``now`` advances on the first edge at which at least ``TICK + 1`` cycles have passed since its last advance.
 
 For a request that sends a descriptor, at the tick count ``now`` of its rate decision:
 
@@ -434,7 +434,7 @@ Lookup and ordering
 
 Per send queue, descriptors leave in the order in which their requests were accepted. Between queues the order is free. A request that hits, in a queue with no request waiting, sends its descriptor at most seven ``clk`` edges after its own transfer when ``hdr_ready`` is high, the descriptor queue is empty and no fill, replay, scrub or maintenance operation takes the lookup slot ahead of it. The block accepts one request every two cycles at most, and sustains that rate with a full hit rate and ``hdr_ready`` high.
 
-A request waits in the 128-entry miss buffer when it misses, when it finds an outstanding fetch for its handle, or when its queue already holds waiting requests. Each miss takes one of ``OUTSTANDING_FETCHES`` fetch entries and sends one fetch request. Its handle replaces an invalid way of the set if there is one, and otherwise the least recently used way that is neither waiting for a fill nor held for requests that wait on it. A hit or a descriptor sent makes its way the most recently used; a request that only waits changes no age. A later miss on the same handle while that fetch is outstanding sends no second request. When the fill arrives, the waiting requests replay in queue order and send their descriptors. ``req_ready`` is low while the miss buffer has no free entry for the request, so one queue with a long run of misses can hold back every queue until its fills return.
+A request waits in the 128-entry miss buffer when it misses, when it finds an outstanding fetch for its handle, or when its queue already holds waiting requests. Every request is looked up when it is accepted and again when it replays, so a request that waits behind its queue can start its fetch early. Each miss takes one of ``OUTSTANDING_FETCHES`` fetch entries and sends one fetch request. Its handle replaces an invalid way of the set if there is one, and otherwise the least recently used way that is neither waiting for a fill nor held for requests that wait on it. A hit or a descriptor sent makes its way the most recently used; a request that only waits changes no age. A later miss on the same handle while that fetch is outstanding sends no second request. When the fill arrives, the waiting requests replay in queue order and send their descriptors. ``req_ready`` is low while the miss buffer has no free entry for the request, so one queue with a long run of misses can hold back every queue until its fills return.
 
 The outcome wherever requests can meet on one handle or resource:
 
@@ -469,7 +469,7 @@ The outcome wherever requests can meet on one handle or resource:
 Reset
 -----
 
-``rst_n`` resets the core domain and ``apb_presetn`` the APB domain. Each passes a reset synchronizer in its own domain. The last request or fill accepted before a core reset falls at most on the third ``clk`` edge after ``rst_n`` falls, or the fourth when the synchronizer resolves late. From the next edge on, ``req_ready`` and ``fill_ready`` are low and the core logic is reset, so no transfer completes into a register being reset. Outputs that are valid on that edge may still transfer on it. ``apb_pready`` behaves in the same way on ``apb_pclk``. A reset ends three or four edges of its clock after its port rises.
+``rst_n`` resets the core domain and ``apb_presetn`` the APB domain. Each passes a reset synchronizer in its own domain. The last request or fill accepted before a core reset falls at most on the third ``clk`` edge after ``rst_n`` falls, or the fourth when the synchronizer resolves late. From the next edge on, ``req_ready`` and ``fill_ready`` are low and the core logic is reset, so no transfer completes into a register being reset. Outputs that are valid on that edge may still transfer on it. ``apb_pready`` behaves in the same way on ``apb_pclk``. A reset ends three or four edges of its clock after its port rises. Each reset port must be low on at least two rising edges of its clock, or the reset may be missed.
 
 At power-up the registers of both domains hold no defined values. The outputs of a domain are undefined until its first reset has acted, which is on the fifth edge of its clock with the reset port low at the latest, and the valid/ready rules apply to them from the next edge on. Before then ``hdr_valid`` or ``fetch_valid`` can rise and fall again without a transfer, so the packet builder and the DMA engine must not take a transfer from the block until the core reset has acted.
 
@@ -484,6 +484,8 @@ At power-up the registers of both domains hold no defined values. The outputs of
      - The APB registers are reloaded from the core's copies, so ``CTRL``, ``TICK`` and the profiles keep their values and the core keeps running with them. An access in flight is abandoned. ``apb_pready`` is low until the reload is done.
    * - Both resets
      - Every register takes its reset value.
+   * - A reset of one domain while the reload after a reset of the other runs (``STATE.reload_busy``)
+     - As for both resets, every register takes its reset value. In its last few APB cycles the reload may already have taken effect (after an APB reset, once the core has answered its last read, and after a core reset, once the core has taken its end), and then ``CTRL``, ``TICK`` and the profiles keep their values.
    * - Two core resets within one fill round trip
      - The generation bit is back at its earlier value, so a fill of a fetch sent before the first reset could be taken as the answer to a new fetch. Core resets of one slice must therefore be at least the DMA engine's longest fill latency apart.
 
@@ -492,7 +494,7 @@ The first access after a reset ends is served normally once ready is high. APB a
 Registers
 ---------
 
-Registers are 32 bits wide at word addresses. An access to an unmapped address reads 0 and ends with ``apb_pslverr``. Core registers are read and written through a request and acknowledge crossing, which takes about 60 ns. Writes to ``CTRL``, ``TICK`` and the profiles complete once the core copy has been updated, or, when the core is in reset or enters it during the write, once the APB register has been updated. The reload after the core reset then carries the value.
+Registers are 32 bits wide at word addresses. An access to an unmapped address reads 0 and ends with ``apb_pslverr``. A write to a read-only register is ignored and ends without error, except that a write to ``OCCUPANCY``, like any access to a core register, ends with ``apb_pslverr`` during a core reset. Bits that the table does not name read 0, and writes to them are ignored. Core registers are read and written through a request and acknowledge crossing, which takes about 60 ns. Writes to ``CTRL``, ``TICK`` and the profiles complete once the core copy has been updated, or, when the core is in reset or enters it during the write, once the APB register has been updated. The reload after the core reset then carries the value.
 
 .. list-table::
    :header-rows: 1
@@ -532,7 +534,7 @@ Registers are 32 bits wide at word addresses. An access to an unmapped address r
      - RW
      - core
      - 0
-     - Write 1 to bit 0 to invalidate ``MAINT_INDEX``, 1 to bit 1 to invalidate every handle. The write completes when the operation has taken effect. Reads give bit 0 ``busy``.
+     - Write 1 to bit 0 to invalidate ``MAINT_INDEX``, 1 to bit 1 to invalidate every handle. With both bits set, every handle is invalidated. The write completes when the operation has taken effect. Reads give bit 0 ``busy``, which is set from the write of an operation until the operation has taken effect. A parity invalidate does not set it. A read of ``MAINT`` is served only after an operation in progress has taken effect, even when an APB reset has abandoned its write, so ``busy`` reads 0.
    * - 0x014
      - ``MAINT_INDEX``
      - RW
@@ -550,19 +552,19 @@ Registers are 32 bits wide at word addresses. An access to an unmapped address r
      - RW
      - core
      - 0
-     - Descriptors sent from a hit with no error
+     - Descriptors sent with neither ``path_error`` nor ``parity_error``, those of replays after their fill included
    * - 0x024
      - ``CNT_MISS``
      - RW
      - core
      - 0
-     - Lookups that took a fetch entry
+     - Lookups that took a fetch entry, at acceptance or at replay
    * - 0x028
      - ``CNT_MERGE``
      - RW
      - core
      - 0
-     - Lookups that found an outstanding fetch for their handle
+     - Lookups that found an outstanding fetch for their handle, at acceptance or at replay
    * - 0x02C
      - ``CNT_FILL``
      - RW
@@ -612,4 +614,4 @@ Registers are 32 bits wide at word addresses. An access to an unmapped address r
      - 0
      - Bits 15:0, bucket size of profile p
 
-``OCCUPANCY`` reads ``OUTSTANDING_FETCHES`` in bits 15:8 at every time, and 0 elsewhere after reset. Counters are 32 bits and wrap. A write of any value to a counter clears it. A maintenance operation is served within 64 lookup slots of its write even when requests arrive at the full rate, because after 32 slots lost to other work it ranks above replays and new requests. Fills and overdue scrubs still rank above it, so slots they take are not counted. An invalidate-all takes 256 slots.
+``OCCUPANCY`` reads ``OUTSTANDING_FETCHES`` in bits 15:8 at every time, and 0 elsewhere after reset. Counters are 32 bits and wrap. ``CNT_HIT``, ``CNT_PARITY``, ``CNT_EXCEED`` and ``CNT_DESC`` count each descriptor when it is queued for ``hdr_data``, so while ``hdr_ready`` is low they can be up to five descriptors (four queue slots and the output register) ahead of the transfers on ``hdr_data``. A write of any value to a counter clears it. A maintenance operation is served within 64 lookup slots of its write even when requests arrive at the full rate, because after 32 slots lost to other work it ranks above replays and new requests. Fills and overdue scrubs still rank above it, so slots they take are not counted. An invalidate-all takes 256 slots.

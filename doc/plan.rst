@@ -255,7 +255,7 @@ The interface note fixes what the ports and registers show during and after each
 - When the APB reset ends alone, the APB side pulls the core's copies into its masters, with ``STATE.reload_busy`` set and ``apb_pready`` low until it is done. The core runs on its copies throughout.
 - The APB side pulls only from a core whose copies are loaded, and a pull that the core refuses returns the masters to their reset values. After a reset of both, each copy therefore holds its reset value, in whichever order the resets end.
 - The generation flop, and the flop that finds the first cycle of a core reset, have no reset, because the generation must survive a core reset. It toggles on the first cycle of every core reset. Fetch requests carry it and fills return it, so a fill of a fetch sent before the reset is dropped even when a new fetch has taken the same entry for the same handle.
-- The generation powers up at 0 or 1, and either is correct. A four-state simulation starts it unknown, and a toggle of an unknown stays unknown, so every fill check is unknown and ``fill_ready`` turns unknown after the first fill. Four-state simulations must therefore give the flop a power-up value.
+- The generation powers up at 0 or 1, and either is correct. In a four-state simulation the core reset synchronizer starts unknown as well, so the toggle condition is unknown on the first edges and turns any value of the generation unknown. Every fill check is then unknown, and ``fill_ready`` turns unknown after the first fill. An RTL simulation hides this, because it takes the ``else`` branch of an unknown ``if``. A four-state simulation of a netlist must therefore give power-up values to the generation flop, to ``reset_before`` and to the three flops of the core reset synchronizer, or deposit a value on the generation flop once the first core reset has acted.
 - The project's four-state check after reset simulates the RTL in Icarus from every flop unknown, holds both resets, releases ``rst_n`` and then ``apb_presetn``, and runs 2,000 core cycles past the release of ``rst_n``. It fails on any unknown sample of the six control outputs, from eight APB cycles into reset to its end, and unless ``req_ready`` and ``fill_ready`` are 1 at its end, so it covers the sweep, the push and the rise of ready (921 core cycles after ``rst_n``, run R22). It drives no requests, fills or APB accesses.
 
 Protocol models
