@@ -54,7 +54,7 @@ Figures are from the runs named, each recorded under `runs/`. The SRAM views are
 
 The bench passes all twelve runs on the RTL through `signoff`, with mutants caught 27 of 30 over all modules and 20 of 20 in control logic, and 99.2% of lines and 98.6% of branches covered (run R10; the same figures in R14's sign-off). Two survivors change only the order in which waiting fetch requests leave, which the interface note leaves free. The third leaves two ways of each set without a scrub refresh, which shows only after a stamp wrap of 2^23 ticks; the long run `make bench-long` catches it in about 14 minutes, outside sign-off's time. `signoff run --early` on the placed database of R05 passes its sdc, constrained, exceptions and tap checks (45,386 timed endpoints, 18 exceptions).
 
-The own check X after reset (`make check-x-after-reset`, and `make a1-x-after-reset` on the A1 RTL) is a four-state RTL simulation in Icarus from every flop and memory unknown. It holds both resets, releases `rst_n` and one APB cycle later `apb_presetn`, and runs 2,000 core cycles past the release of `rst_n`. It fails on any unknown sample of `req_ready`, `hdr_valid`, `fetch_valid`, `fill_ready`, `apb_pready` and `apb_pslverr` from eight APB cycles into reset to its end, and unless `req_ready` and `fill_ready` are 1 at its end, so it covers the sweep of the tags, the push of the registers and the rise of ready. It drives no requests, fills or APB accesses, and as an RTL simulation it can hide an unknown that a gate-level four-state simulation would show. At the commit that added the end condition (run R22), ready rose 921 core cycles after `rst_n` on the RTL of A0 and of A1, no control output was unknown, and both passed; the negative case, a window of 500 cycles, failed as intended.
+The own check X after reset (`make check-x-after-reset`, and `make a1-x-after-reset` on the A1 RTL) is a four-state RTL simulation in Icarus from every flop and memory unknown. It holds both resets, releases `rst_n` and one APB cycle later `apb_presetn`, and runs 2,000 core cycles past the release of `rst_n`. It fails on any unknown sample of `req_ready`, `hdr_valid`, `fetch_valid`, `fill_ready`, `apb_pready` and `apb_pslverr` from eight APB cycles into reset to its end, and unless `req_ready` and `fill_ready` are 1 at its end, so it covers the sweep of the tags, the push of the registers and the rise of ready. It drives no requests, fills or APB accesses, and as an RTL simulation it can hide an unknown that a gate-level four-state simulation would show. At commit `ecf9cdc`, which added the end condition (run R22), ready rose 921 core cycles after `rst_n` on the RTL of A0 and of A1, no control output was unknown, and both passed; the negative case, a window of 500 cycles, failed as intended.
 
 The RTL, the testbench and `design.json` are frozen at commit `24b9b51`. Since then an RTL change needs a reason from a report, a review finding or a failing test, named in the run record that makes it.
 
