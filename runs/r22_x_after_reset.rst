@@ -8,7 +8,7 @@ Before this run the window ended 500 core cycles after ``rst_n``, before ready r
 Results
 -------
 
-Run by hand at commit ``ecf9cdc``, which adds the end condition ( the RTL, the A1 patch and ``design.json`` are those of release 1.2's commit ``8da4f7d``), each in under 2 s:
+Run by hand at commit ``ecf9cdc``, which adds the end condition (the RTL, the A1 patch and ``design.json`` are those of release 1.2's commit ``8da4f7d``), each in under 2 s:
 
 - base RTL, default window::
 
