@@ -14,6 +14,103 @@ foreach name [split [string trim [read $file]] \n] {
 }
 close $file
 
+lassign [split $::env(A1_LAYERS) -] bottom top
+set tech [ord::get_db_tech]
+set top_level [[$tech findLayer $top] getRoutingLevel]
+
+# SHAPES ABOVE THE PATCH'S LAYERS
+# The masks above the patch's top layer are reused as they are, so a rewired net keeps every wire and via that it has
+# there in the base: the router can neither take them away nor draw new ones. The router sees each via that lands on
+# the patch's top layer as a pin of its net, a temporary port whose shape is the via's bottom shape, and joins it to
+# the rest of the net on the patch's layers. Once routed, the ports go and the kept shapes join the net's wire again.
+# A kept piece with two such vias therefore closes a loop through the layers above.
+proc kept_shapes {wire top_level} {
+    set kept {}
+    set layer NULL
+    set previous {}
+    set patches [wire_patches $wire]
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    while {[set opcode [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+        if {$opcode == $::odb::dbWireDecoder_PATH || $opcode == $::odb::dbWireDecoder_JUNCTION
+            || $opcode == $::odb::dbWireDecoder_SHORT || $opcode == $::odb::dbWireDecoder_VWIRE} {
+            set layer [$decoder getLayer]
+            set type [$decoder getWireType]
+            set previous {}
+        } elseif {$opcode == $::odb::dbWireDecoder_POINT || $opcode == $::odb::dbWireDecoder_POINT_EXT} {
+            set point [expr {$opcode == $::odb::dbWireDecoder_POINT ? [$decoder getPoint] : [$decoder getPoint_ext]}]
+            if {[llength $previous] && [$layer getRoutingLevel] > $top_level} {
+                lappend kept [list segment $layer $type $previous $point]
+            }
+            set previous $point
+        } elseif {$opcode == $::odb::dbWireDecoder_VIA || $opcode == $::odb::dbWireDecoder_TECH_VIA} {
+            set via [expr {$opcode == $::odb::dbWireDecoder_VIA ? [$decoder getVia] : [$decoder getTechVia]}]
+            set previous [lrange $previous 0 1]
+            if {[[$via getTopLayer] getRoutingLevel] > $top_level} {
+                lappend kept [list via $via $type $previous [expr {$opcode == $::odb::dbWireDecoder_TECH_VIA}]]
+            }
+            set layer [expr {$layer eq [$via getTopLayer] ? [$via getBottomLayer] : [$via getTopLayer]}]
+        } elseif {$opcode == $::odb::dbWireDecoder_RECT} {
+            set patches [lassign $patches patch]
+            if {[$layer getRoutingLevel] > $top_level} {
+                lappend kept [list patch $layer $type [lrange $previous 0 1] $patch]
+            }
+        }
+    }
+    return $kept
+}
+
+# The via's shape on its bottom layer, placed at the via's point
+proc via_bottom_box {via point} {
+    lassign $point x y
+    foreach box [$via getBoxes] {
+        if {[$box getTechLayer] eq [$via getBottomLayer]} {
+            return [list [expr {[$box xMin] + $x}] [expr {[$box yMin] + $y}] [expr {[$box xMax] + $x}] \
+                [expr {[$box yMax] + $y}]]
+        }
+    }
+    utl::error FLW 918 "Via [$via getName] has no shape on [[$via getBottomLayer] getName]."
+}
+
+set kept_above [dict create]
+set anchors {}
+foreach net $rewired {
+    if {[set wire [$net getWire]] eq "NULL"} continue
+    set shapes [kept_shapes $wire $top_level]
+    if {![llength $shapes]} continue
+    dict set kept_above $net $shapes
+    set landings 0
+    foreach shape $shapes {
+        lassign $shape kind via type point
+        if {$kind ne "via" || [[$via getBottomLayer] getRoutingLevel] != $top_level} continue
+        # odb refuses a port on a dont_touch net, as the spares' tie nets are; the mark is put back with the ports.
+        set touch [$net isDoNotTouch]
+        $net setDoNotTouch 0
+        set bterm [odb::dbBTerm_create $net a1_anchor_[llength $anchors]]
+        $bterm setSigType SIGNAL
+        $bterm setIoType INPUT
+        set bpin [odb::dbBPin_create $bterm]
+        odb::dbBox_create $bpin [$via getBottomLayer] {*}[via_bottom_box $via $point]
+        $bpin setPlacementStatus PLACED
+        $net setDoNotTouch $touch
+        lappend anchors $bterm
+        incr landings
+    }
+    if {!$landings} {
+        utl::error FLW 919 "Rewired net [$net getName] keeps shapes above $top but no via that lands on $top."
+    }
+}
+set file [open $::env(RESULTS_DIR)/a1_kept_shapes.txt w]
+dict for {net shapes} $kept_above {
+    foreach shape $shapes {
+        lassign $shape kind object type point
+        puts $file [list [$net getName] $kind [$object getName] {*}[lrange $shape 3 end]]
+    }
+}
+close $file
+utl::info FLW 920 "[dict size $kept_above] rewired nets keep [llength [concat {*}[dict values $kept_above]]] shapes above $top,\
+    joined to the route by [llength $anchors] vias that land on $top."
+
 # REWIRED NETS
 foreach net $rewired {
     if {[$net getWire] ne "NULL"} {
@@ -86,9 +183,7 @@ utl::info FLW 912 "[dict size $held] routed nets held as special nets, $fence_co
 # net may lose its wire to make room.
 # The global router checks every pin against its top layer, the macros' pins on M4 too, so it keeps the flow's layers
 # and loses all capacity above the patch's.
-lassign [split $::env(A1_LAYERS) -] bottom top
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-set tech [ord::get_db_tech]
 for {set level [expr {[[$tech findLayer $top] getRoutingLevel] + 1}]} \
     {$level <= [[$tech findLayer $::env(MAX_ROUTING_LAYER)] getRoutingLevel]} {incr level} {
     set_global_routing_layer_adjustment [[$tech findRoutingLayer $level] getName] 1.0
@@ -103,6 +198,15 @@ foreach net $rewired {
     if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
         utl::error FLW 914 "Rewired net [$net getName] has no wire."
     }
+}
+
+# The temporary ports go before the database is written.
+foreach bterm $anchors {
+    set net [$bterm getNet]
+    set touch [$net isDoNotTouch]
+    $net setDoNotTouch 0
+    odb::dbBTerm_destroy $bterm
+    $net setDoNotTouch $touch
 }
 
 # RELEASE
@@ -168,6 +272,47 @@ set file [open $::env(RESULTS_DIR)/a1_patch_layers.txt w]
 puts $file [lsort [dict keys $layers]]
 close $file
 utl::info FLW 917 "The patch's wires lie on [lsort [dict keys $layers]]."
+
+# KEPT SHAPES
+# Each net's kept shapes join its wire again, each as a path of its own, as the router writes its own vias. A kept via
+# lies on the shape that stood for it as a pin, which the net's new wire reaches.
+dict for {net shapes} $kept_above {
+    set encoder [odb::dbWireEncoder]
+    if {[set wire [$net getWire]] eq "NULL"} {
+        $encoder begin [odb::dbWire_create $net]
+    } else {
+        $encoder append $wire
+    }
+    foreach shape $shapes {
+        lassign $shape kind object type point
+        switch $kind {
+            via {
+                $encoder newPath [$object getBottomLayer] $type
+                $encoder addPoint {*}$point
+                if {[lindex $shape 4]} {
+                    $encoder addTechVia $object
+                } else {
+                    $encoder addVia $object
+                }
+            }
+            segment {
+                $encoder newPath $object $type
+                $encoder addPoint {*}$point
+                $encoder addPoint {*}[lindex $shape 4]
+            }
+            patch {
+                $encoder newPath $object $type
+                $encoder addPoint {*}$point
+                $encoder addRect {*}[lindex $shape 4]
+            }
+        }
+    }
+    $encoder end
+    set restored [kept_shapes [$net getWire] $top_level]
+    if {[lsort $restored] ne [lsort $shapes]} {
+        utl::error FLW 921 "Net [$net getName] does not hold its kept shapes after the route."
+    }
+}
 
 # The routing layers are kept in the database, so the flow's are put back for the stages that start from A1.
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
