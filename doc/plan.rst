@@ -944,7 +944,7 @@ The read of ``ID`` is decoded from existing nets: ``serve_local`` is the inverte
 Spares used
 ~~~~~~~~~~~
 
-The logic of both fixes sits in cluster c02, at 91 to 95 um east and 20 um north. Cluster c00 lies nearer the APB logic, but one of its two tie nets, which every used two-input spare leaves, runs on M4 in A0, and its new route would change the V3 and M4 masks. Both of c02's tie nets, and every net that the spares' inputs join, lie on M1 to M3 in A0. The APB paths then run about 70 um to the cluster and back, which the 10 ns ``apb_pclk`` period absorbs many times over. In trial R18b three of the APB drivers, an INVx1, a NAND2x1 and an AOI221x1, gave up to 0.370 ns of slew over that distance at SS, against a limit of 0.32 ns. So c00's buffer and two of its inverters, whose inputs all sit on c00's other tie net, drive those wires from beside the APB logic.
+The logic of both fixes sits in cluster c02, at 91 to 95 um east and 20 um north. Cluster c00 lies nearer the APB logic, but in release 1.2's A0 one of its two tie nets, which every used two-input spare leaves, ran on M4, and its new route would have changed the V3 and M4 masks; both of c02's tie nets, and every net that the spares' inputs join, lay on M1 to M3. The route now keeps a rewired net's shapes above M3 (Masks and route, below), so the choice no longer rests on that, and in release 1.3's A0 four of the rewired nets do cross M3 on M4. The APB paths then run about 70 um to the cluster and back, which the 10 ns ``apb_pclk`` period absorbs many times over. In trial R18b three of the APB drivers, an INVx1, a NAND2x1 and an AOI221x1, gave up to 0.370 ns of slew over that distance at SS, against a limit of 0.32 ns. So c00's buffer and two of its inverters, whose inputs all sit on c00's other tie net, drive those wires from beside the APB logic.
 
 .. list-table::
    :header-rows: 1
@@ -1012,6 +1012,8 @@ Masks and route
 ~~~~~~~~~~~~~~~
 
 No cell is added, removed, moved or resized, fill included. The patch routes on M2 and M3 only, and reaches the cell pins through V1, so the masks of M1, V1, M2, V2 and M3 change and all others, V0 and V3 upwards, are reused. The route stage makes every net outside the 25 special for its duration, with its wire copied into special wires, nets without a wire too, fences the clock nets under the tree's rule as the I/O ECO does, and routes the 25 nets alone. Afterwards each held net gets its wire back and must come out unchanged. A pin without access (DRT-1231) stops the stage, since no held net may give up its wire, and nets cut inside their own pins are not unrouted here. A fence strip on M2 or M3 is left out only over the cells on the 25 nets.
+
+A rewired net keeps every wire and via that it has above M3 in A0, since those masks are reused as they are. The router can route the net on M2 and M3 only, so it sees each kept via that lands on M3 as a pin of the net: a temporary port whose shape is the via's shape on M3. Once the route is done, the ports are removed and the kept vias and M4 wires join the net's wire again, and the stage stops unless each net holds exactly the shapes that it kept. In release 1.3's A0 the tie nets ``spare_c00_low_0`` and ``spare_c02_low_1``, ``u_apb/_2020_`` and ``u_engine/u_lookup/_1002_`` cross M3 on six M4 bridges, each a VIA34, an M4 wire and a VIA34. The router joins both ends of each bridge to the rest of the net on M2 and M3, so each bridge closes a loop: the net reaches the same point over M4 and over the new wire. A loop is legal and extracted as it is, but it adds wire that a route aware of the bridge would not.
 
 Run time and memory
 ~~~~~~~~~~~~~~~~~~~

@@ -366,3 +366,12 @@ Each run that decided something has a record in this folder. Slacks are at the s
      - 
      - 
      - "X after reset" run 2,000 core cycles past ``rst_n``: ``req_ready`` and ``fill_ready`` rise at 921 cycles, no unknown control output, pass on both; a window of 500 cycles fails the new end condition
+   * - R23
+     - ``make final`` from an empty build folder at ``7386702``, A1 by hand, then ``make signoff`` at ``cc0fdd2``, all three levels
+     - +24.3
+     - 0
+     - +6.6
+     - 0
+     - 0
+     - 8,519
+     - A1 keeps its rewired nets' six M4 bridges (12 VIA34): SIGNOFF PASS for ``wimble_ahc``, ``wimble_ahc_a1`` (``frozen`` 20 of 20, 25 nets rerouted) and ``wimble_ahc_eco``; own checks pass but the hold census (3,920 on each level); the base equals R21c's; 2 h 8 min for ``make signoff``

@@ -10,11 +10,11 @@ Wimble-AHC is the address-handle cache of one datagram send slice of an 800G sca
 
 - setup at SS +24.3 ps against +25 ps, and hold at FF +6.6 ps against +8 ps, at data macro D0's write data. Each repair round loses part of its margins once the nets that it changed are routed and extracted (7.4 ps of setup in the first round, 1.8 ps in the second). A third round, run on R21c's build without sign-off after it, took setup to +26.1 ps but left hold at FF at +6.2 ps on the SRAM write data, which needs a repair margin of its own;
 - 3,920 hold buffers in the final database against 3,888, half of the 7,776 that the census counts in release 1.2's tree step (the top level alone holds 4,809 of them);
-- A1 and the next floorplan have not been made on the new base past A1's patch.
+- no `make signoff` from an empty build folder. Run R23 made the base from an empty build folder at `7386702`, A1 by hand and then ran `make signoff` at `cc0fdd2` on that build: SIGNOFF PASS for `wimble_ahc`, `wimble_ahc_a1` and `wimble_ahc_eco`, and every own check passing on each but the hold census above.
 
 R21b, with release 1.2's SRAM padding, also failed sign-off's clock-pin slew check at TT on a leaf of spare flops only (80.7 ps, limit 60 ps), whose wire the router made 30% longer, and its wire stood 2.08% above release 1.2's.
 
-Revision A1 is the specification's change to `CNT_EXCEED` and `ID` (*Wimble-AHC interface*, Function revisions), made on A0's routed database by rewiring 13 spare cells in metal only, as level `wimble_ahc_a1`, and carried into the next floorplan, whose ECO starts from A1 (*Wimble-AHC plan*, Revision A1). In R20 it rerouted 25 nets (sign-off's goal: at most 25), changed no cell and only the masks of M1, M2, M3, V1 and V2, and kept at least +259.5 ps of setup at SS and +35.3 ps of hold at FF on every path through the patch. `make a1` builds it in about 12 minutes on 14 threads (R20, without the wait on the router lock). The A1 RTL, bench and model change is the patch `eco/a1/source.patch`, which make applies to a copy under `build/a1/source`, so `rtl/`, `tb/`, `design.json` and the base's flow are unchanged and rebuild A0 exactly. An earlier release run, R19 at `ee25e14`, failed A1's `equiv` on sign-off's time-out under the load of the other revision's sign-off; both revisions' sign-offs now run at twice the time-out (`patience` 8), and in R20 A1's proof passed after 56 minutes.
+Revision A1 is the specification's change to `CNT_EXCEED` and `ID` (*Wimble-AHC interface*, Function revisions), made on A0's routed database by rewiring 13 spare cells in metal only, as level `wimble_ahc_a1`, and carried into the next floorplan, whose ECO starts from A1 (*Wimble-AHC plan*, Revision A1). In R20 it rerouted 25 nets (sign-off's goal: at most 25), changed no cell and only the masks of M1, M2, M3, V1 and V2, and kept at least +259.5 ps of setup at SS and +35.3 ps of hold at FF on every path through the patch. A rewired net keeps the wires and vias that it has above M3 in A0, and the route joins them to the rest of the net on M2 and M3 (*Wimble-AHC plan*, Masks and route). On release 1.3's base four rewired nets cross M3 on six M4 bridges, and with them kept `frozen` passes with V3 and M4 unchanged (run R23, commit `cc0fdd2`); before that change the route removed them and `make signoff` at `7386702` failed `frozen` on V3 and M4. `make a1` builds it in about 12 minutes on 14 threads (R20, without the wait on the router lock). The A1 RTL, bench and model change is the patch `eco/a1/source.patch`, which make applies to a copy under `build/a1/source`, so `rtl/`, `tb/`, `design.json` and the base's flow are unchanged and rebuild A0 exactly. An earlier release run, R19 at `ee25e14`, failed A1's `equiv` on sign-off's time-out under the load of the other revision's sign-off; both revisions' sign-offs now run at twice the time-out (`patience` 8), and in R20 A1's proof passed after 56 minutes.
 
 Release 1.1, at commit `6d9e7fc` (run R16), signs off A0 and the next floorplan made from A0, and release 1.0, at commit `231fd53` (run R14), A0 without spare cells; both stay buildable from their commits. Release 1.1 added the 25 clusters of spare cells to the base for metal-only fixes, held the ECO's new wires to the clock roots' non-default spacing, and removed the cause of the router's DRT-1231 stops.
 
@@ -27,6 +27,7 @@ What stays an estimate or a weakness:
 - DRC ran the kit's deck on 89 of the die's 442 windows of 10 um, a fifth drawn by the check, not on the whole die. On A1 those windows covered 46.3 of the patch's 1,154.5 um of wire, near cluster c00 only (R20's record); the rest of the patch was checked by the router's own DRC only.
 - A1's `equiv` takes 40 to 56 minutes (trials R18b and R18c, release run R20), against about 2 minutes for A0's, and its time is the long pole of `make signoff`. Beside the other revision's sign-off in R19 it ran into the time-out that R20 doubled; a machine slower or more loaded than R20's could still run into it.
 - A1's APB fix runs about 70 um from the APB logic to spare cluster c02 and back, on M2 and M3, because the nearer cluster c00 has a tie net on M4. The clusters left complete reach every register within 55.5 um, against the base's 30 um, since A1 uses two of the 25. Those wires lengthen the `apb_paddr` paths, and the slow timing models of A1 and of the next floorplan are 46.6 ps optimistic on `apb_paddr` setup arcs (run R20v), over the 40 ps margin that the integration notes ask of the top, so `make views` fails their model check. The cause: `write_timing_model` sets the SDC's derates aside, so no model carries the block's 5% on-chip-variation derates (a model written with and without them is the same file, R20's probe), and the longer path adds 5% of its length to the optimism. The paths keep about 5 ns of setup slack in flat timing, and the integration notes tell a top that uses those release 1.2 models to time `apb_paddr` flat or with 50 ps of margin. `make views` now adds the derates to every model's input checks, which on release 1.2's base (rebuilt, read before its repair stage) took the slow model's input setup optimism from 36.5 to 0.0 ps; the models of A1 and of the next floorplan have not been written that way yet.
+- Each M4 bridge that A1 keeps on a rewired net closes a loop, since the router joins both of its ends to the rest of the net on M2 and M3 and the bridge joins them again. On release 1.3's base that makes six loops on four nets (run R23). A loop is legal and extracted as it is, but its new wire is more than a route that took the bridge as one pin would draw.
 - The ECO's spacing check leaves out the tapered clock ends at the pins, which the router writes without the rule in the base as well. The same ECO route without the fences was not run, so the spacing that R14's wires kept is not known.
 
 ## Targets and results
